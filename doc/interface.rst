@@ -111,7 +111,7 @@ The die has three clock domains: core (``clk``), sample (``adc_clk``) and ring (
      - code SRAM, history SRAM and result SRAM contents (undefined after power-up)
    * - ``RING_CONTROL.CORE_RESET``
      - the core domain: all core registers, station enables, loop state, fill counts, result pointers, the time base, and the read side of the sample FIFO
-     - ring domain registers; the sample domain (which still captures, and drops samples once the FIFO is full)
+     - ring domain registers; the ADC capture keeps running, but the FIFO is held empty, so samples are discarded
    * - ``RING_CONTROL.SAMPLE_RESET``
      - the sample domain: ADC capture, the 1PPS synchronizer, the write side of the sample FIFO
      - core and ring domains; stations keep running and see no samples until the sample domain is out of reset
@@ -354,7 +354,7 @@ Outcomes where requests meet
    * - samples while the sample domain is in reset
      - none taken; the FIFO is empty, and the stations wait
    * - samples while the core domain is in reset
-     - the sample domain fills the FIFO and then drops samples, and the first sample written after a drop carries a gap flag; after the release the FIFO starts empty
+     - the FIFO is held empty and the samples are discarded; after the release the FIFO starts empty, and ``TIME_VALID`` stays 0 until the next marked sample
    * - a frame that starts before the previous answer is back
      - the frame shifts out *not ready*; its own request is answered in the next frame (busy if the previous access is still in flight)
 
@@ -417,6 +417,9 @@ Each dump of a station yields one record of four 64-bit words, written to the 25
    * - 3
      - 31:16
      - carrier discriminator output, signed, in 2\ :sup:`-16` cycles
+   * - 3
+     - 15:0
+     - ``OUTER``: the magnitudes of the taps outside early, prompt and late, summed, shifted right by 8 and saturated at ``0xFFFF``; a multipath monitor that rises when the correlation peak widens
 
 All other bits are 0.
 

@@ -112,7 +112,7 @@ For every slot with a sample, the time base advances: at a marked sample the sec
 Lane
 ~~~~
 
-Each lane serves three contexts with one pipelined datapath. ``NUM_CORRELATORS`` (*N*, 4 to 6, default 5) sets the number of complex correlators per context. The taps are half a chip apart: tap *k* (0 to *N* − 1) lies (*E* − *k*)/2 chips ahead of the prompt, where *E* = ⌊(*N* − 1)/2⌋ is the prompt's tap. Tap *E* − 1 is early and tap *E* + 1 is late.
+Each lane serves three contexts with one pipelined datapath. ``NUM_CORRELATORS`` (*N*, 4 to 6, default 4) sets the number of complex correlators per context. The taps are half a chip apart: tap *k* (0 to *N* − 1) lies (*E* − *k*)/2 chips ahead of the prompt, where *E* = ⌊(*N* − 1)/2⌋ is the prompt's tap. Tap *E* − 1 is early and tap *E* + 1 is late.
 
 A context's state, for each sample *m* that it takes, is updated as follows. All arithmetic wraps at the stated width.
 
@@ -167,6 +167,8 @@ Carrier path. The prompt (*I*\ :sub:`p`, *Q*\ :sub:`p`) is folded into the right
 
 Code path. ``mag(i, q) = max(|i|, |q|) + (min(|i|, |q|) >> 1)``, ``d = mag(early) − mag(late)`` (27-bit signed), ``code_int += sext32(d) >>> CODE_KI``, ``code_word = code_int + (sext32(d) >>> CODE_KP)``, with ``code_int`` loaded from ``CODE_FREQ`` at enable.
 
+Outer taps. The taps other than early, prompt and late (tap 3 at *N* = 4, taps 0 and 4 at *N* = 5) feed the record's ``OUTER`` field: the sum of their ``mag`` values, shifted right by 8 and saturated at ``0xFFFF``. It shows a widened or distorted correlation peak, which is how multipath appears.
+
 NCO write. With ``LOOP_CLOSED`` 1 the engine writes ``carrier_word`` and ``code_word`` together to the station's context. The lane holds them and takes them in the context's next phase, sample or not. Without contention, and with no idle slot, the words are in force from the sixth sample after the dump's last sample: if the dump ends with sample *n*, samples *n* + 1 to *n* + 5 step with the old words and sample *n* + 6 and later with the new. The carrier loop latency, from the cycle that loads the dump registers to the cycle that loads the new carrier word, is then at most 15 cycles. The lane counts it for each context and shows it in ``LATENCY``.
 
 Unwrapping. From the dump's θ, let *p* = θ[47:16] (cycles 16.16). At the first dump after enable the unwrapped carrier phase *U* (48 bits, 32.16) is ``sext48(p)``; afterwards ``U += sext48(p − p_prev)`` with the difference taken at 32 bits. From the code state, let *q* = ``{j, ϕ[31:16]}`` (chips 14.16). At the first dump the unwrapped code phase *V* (48 bits, 32.16) is *q*; afterwards ``δ = q − q_prev``, plus *L*·2\ :sup:`16` when negative, and ``V += δ``.
@@ -208,7 +210,7 @@ Sizes
    * - stations
      - 9 (3 lanes of 3 contexts)
    * - correlators per context
-     - ``NUM_CORRELATORS`` = 5 (4 to 6)
+     - ``NUM_CORRELATORS`` = 4 (4 to 6)
    * - accumulators
      - 24-bit I and Q
    * - integration period

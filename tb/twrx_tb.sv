@@ -1,0 +1,1814 @@
+// Self-checking top-level testbench of the Kalgoorlie-TWRX die
+`timescale 1ns / 1ps
+
+module twrx_tb;
+
+  // Ring registers
+  localparam logic [11:0] RING_ID = 12'h000;
+  localparam logic [11:0] RING_CONTROL = 12'h001;
+  localparam logic [11:0] RING_STATUS = 12'h002;
+
+  // Core registers
+  localparam logic [11:0] CONTROL = 12'h100;
+  localparam logic [11:0] STATUS = 12'h101;
+  localparam logic [11:0] LOOP_GAINS = 12'h102;
+  localparam logic [11:0] SLIP_THRESHOLD = 12'h103;
+  localparam logic [11:0] BIST = 12'h104;
+  localparam logic [11:0] SECONDS = 12'h105;
+  localparam logic [11:0] RESULT_DROPPED = 12'h106;
+  localparam logic [11:0] CODE_ADDRESS = 12'h107;
+  localparam logic [11:0] CODE_DATA_LOW = 12'h108;
+  localparam logic [11:0] CODE_DATA_HIGH = 12'h109;
+  localparam logic [11:0] RESULT_LOW = 12'h10A;
+  localparam logic [11:0] RESULT_HIGH = 12'h10B;
+  localparam logic [11:0] RESULT_WAITING = 12'h10C;
+
+  // Station registers, at 0x200 + 16 * station
+  localparam logic [11:0] CARRIER_FREQ = 12'h200;
+  localparam logic [11:0] CODE_FREQ = 12'h201;
+  localparam logic [11:0] CODE_START = 12'h202;
+  localparam logic [11:0] CODE_LENGTH = 12'h203;
+  localparam logic [11:0] PERIOD = 12'h204;
+  localparam logic [11:0] CYCLES_PER_CHIP = 12'h205;
+  localparam logic [11:0] LATENCY = 12'h206;
+
+  localparam logic [31:0] RING_ID_VALUE = 32'h5457_5258;
+
+  // STATUS bits
+  localparam int FIFO_OVERFLOW = 0;
+  localparam int CODE_WRITE_DROPPED = 1;
+  localparam int CONFIG_REFUSED = 2;
+  localparam int TIME_VALID = 3;
+  localparam int ENGINE_IDLE = 4;
+
+  // Sticky errors that no vector run may raise
+  localparam logic [31:0] ERROR_FLAGS = 32'h27;
+
+  // Answer status, and sets of them as one-hot masks
+  localparam logic [1:0] NOT_READY = 2'b00;
+  localparam logic [1:0] DONE = 2'b01;
+  localparam logic [1:0] REFUSED = 2'b10;
+  localparam logic [3:0] ALLOW_NOT_READY = 4'b0001;
+  localparam logic [3:0] ALLOW_DONE = 4'b0010;
+  localparam logic [3:0] ALLOW_REFUSED = 4'b0100;
+  localparam logic [3:0] ALLOW_BUSY = 4'b1000;
+
+  // Sample sources
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_FILE = 1;
+  localparam int SOURCE_OWN = 2;
+
+  localparam int SAMPLE_LIMIT = 262144;
+  localparam int SETUP_LIMIT = 16384;
+  localparam int RECORD_WORD_LIMIT = 65536;
+  localparam int PARAM_LIMIT = 64;
+  localparam int EDGE_LIMIT = 1048576;
+  localparam int RING_PERIOD_NS = 100;
+  localparam int FRAME_NS = 6500;
+
+  // Die ports
+  logic clk;
+  logic rst_n;
+  logic adc_clk;
+  logic [7:0] adc_data;
+  logic pps;
+  logic ring_clk;
+  logic ring_frame;
+  logic ring_sdi;
+  wire ring_sdo;
+  wire ring_irq;
+  logic test_mode;
+  logic scan_en;
+  logic bist_en;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+
+  twrx_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .adc_clk(adc_clk),
+    .adc_data(adc_data),
+    .pps(pps),
+    .ring_clk(ring_clk),
+    .ring_frame(ring_frame),
+    .ring_sdi(ring_sdi),
+    .ring_sdo(ring_sdo),
+    .ring_irq(ring_irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bist_en(bist_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  real period_ns = 8.333;
+  real adc_period_ns = 25.0;
+  int error_count = 0;
+  bit clk_enable = 1'b1;
+  bit clk_slow = 1'b0;
+
+  // While no sample flows, the core may run on a slow clock, which makes long ring sequences cheap to simulate.
+  // The handshake then needs a longer gap between frames.
+  localparam real SLOW_PERIOD_NS = 97.0;
+  localparam int SLOW_GAP = 14;
+
+  // The half period is cut to the picosecond, so that the ADC clock is exactly three core clocks and the
+  // FIFO does not creep full over a long run
+  function automatic real read_period();
+    real value;
+    value = 8.333;
+    if (!$value$plusargs("period_ns=%f", value)) value = 8.333;
+    return 2.0 * $rtoi(value * 500.0) / 1000.0;
+  endfunction
+
+  task automatic error(input string message);
+    error_count++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (error_count >= 30) finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Core clock, which the busy check stops for a while
+  initial begin
+    clk = 1'b0;
+    period_ns = read_period();
+    adc_period_ns = 3.0 * period_ns;
+    forever begin
+      #((clk_slow ? SLOW_PERIOD_NS : period_ns) / 2.0);
+      clk = clk_enable ? ~clk : 1'b0;
+    end
+  end
+
+  // ADC clock, data and 1PPS
+  //
+  // I of sample n goes out after the falling edge before rising edge n and Q after rising edge n, 2 ns after
+  // each edge. pps rises after rising edge n - 3 for a sample n that must be marked and stays high three periods.
+  int source_mode = SOURCE_IDLE;
+  longint adc_edges = 0;
+  realtime last_adc_rise = 0.0;
+  realtime adc_rise_time [0:EDGE_LIMIT-1];
+  longint pps_low_edge = 0;
+  real wander_ns = 0.0;
+  real wander_limit_ns = 0.0;
+  int fast_edges = 0;
+
+  // The ADC clock stops before the rising edge of a file position in adc_stops, or while adc_hold is set
+  longint adc_stops [$];
+  bit adc_hold = 1'b0;
+  bit adc_stopped = 1'b0;
+  int file_passes = 0;
+
+  logic [19:0] file_samples [0:SAMPLE_LIMIT-1];
+  int file_count = 0;
+  longint file_base = 0;
+  longint own_base = 0;
+  int own_mark_spacing = 4096;
+
+  function automatic logic [16:0] source_sample(input longint sample_edge);
+    longint position;
+    case (source_mode)
+      SOURCE_FILE: begin
+        position = sample_edge - file_base;
+        if (position < 0 || file_count == 0) return 17'h0;
+        if (file_passes > 0) return file_samples[position % file_count][16:0];
+        if (position >= file_count) return {1'b0, file_samples[file_count-1][15:0]};
+        return file_samples[position][16:0];
+      end
+      SOURCE_OWN: begin
+        position = sample_edge - own_base;
+        if (position < 0) return 17'h0;
+        return {position % own_mark_spacing == 0, own_signal(int'(position % own_mark_spacing))};
+      end
+      default: return 17'h0;
+    endcase
+  endfunction
+
+  initial begin
+    logic [16:0] next_sample;
+    real high_ns;
+    real low_ns;
+    real step_ns;
+    int jitter;
+    adc_clk = 1'b0;
+    adc_data = 8'h00;
+    pps = 1'b0;
+    period_ns = read_period();
+    adc_period_ns = 3.0 * period_ns;
+    #(0.3 * period_ns + 1.0);
+    forever begin
+      if (adc_stops.size() > 0 && source_mode == SOURCE_FILE && adc_edges + 1 - file_base >= adc_stops[0]) begin
+        void'(adc_stops.pop_front());
+        adc_hold = 1'b1;
+      end
+      if (adc_hold) begin
+        adc_stopped = 1'b1;
+        wait (!adc_hold);
+        adc_stopped = 1'b0;
+        #(adc_period_ns / 2.0);
+      end
+      high_ns = adc_period_ns / 2.0;
+      low_ns = adc_period_ns / 2.0;
+      if (fast_edges > 0) begin
+        high_ns = period_ns;
+        low_ns = period_ns;
+        fast_edges--;
+      end
+
+      // Bounded random walk of the edge phase
+      if (wander_limit_ns > 0.0) begin
+        jitter = $urandom % 2001;
+        step_ns = (jitter - 1000) * 0.001;
+        if (wander_ns + step_ns > wander_limit_ns || wander_ns + step_ns < -wander_limit_ns) step_ns = -step_ns;
+        wander_ns = wander_ns + step_ns;
+        low_ns = low_ns + step_ns;
+      end
+
+      adc_edges++;
+      last_adc_rise = $realtime;
+      if (adc_edges < EDGE_LIMIT) adc_rise_time[adc_edges] = $realtime;
+      adc_clk = 1'b1;
+      next_sample = source_sample(adc_edges);
+      #2.0;
+      adc_data = next_sample[7:0];
+      #(high_ns - 2.0);
+      adc_clk = 1'b0;
+      #2.0;
+      next_sample = source_sample(adc_edges + 1);
+      adc_data = next_sample[15:8];
+      if (source_sample(adc_edges + 3) >> 16 != 0) begin
+        pps = 1'b1;
+        pps_low_edge = adc_edges + 3;
+      end else if (adc_edges >= pps_low_edge) begin
+        pps = 1'b0;
+      end
+      #(low_ns - 2.0);
+    end
+  end
+
+  // Register ring clock; a stretch lengthens one low phase to place a frame's end against the ADC clock
+  longint ring_edges = 0;
+  real ring_stretch_ns = 0.0;
+
+  initial begin
+    ring_clk = 1'b0;
+    #37.0;
+    forever begin
+      ring_edges++;
+      ring_clk = 1'b1;
+      #50.0;
+      ring_clk = 1'b0;
+      #(50.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
+    end
+  end
+
+  // Ring frames
+  //
+  // Every frame shifts out the answer to the request of the frame before it, which is checked against what
+  // that request allowed. Answers of requests marked keep are queued for the caller.
+  logic [63:0] flight_request = 64'h0;
+  logic [3:0] flight_allowed = 4'h0;
+  logic flight_check_data = 1'b0;
+  logic [31:0] flight_data = 32'h0;
+  logic flight_keep = 1'b0;
+  logic flight_valid = 1'b0;
+  logic expect_blank = 1'b0;
+  logic [63:0] kept_answers [$];
+  longint frame_last_edge = 0;
+  int ring_gap = 4;
+
+  // Time at which the next frame must end, or 0 to leave it free
+  realtime align_time = 0.0;
+
+  // ADC edge at which the FIFO write pointer was last 0, as far as the bench can tell, and the pointer that the
+  // next file start should bring to the second pass's marked sample plus six (-1 for any)
+  longint fifo_zero_edge = 0;
+  int wrap_residue = -1;
+
+  function automatic logic [63:0] request_word(input logic write, input logic [11:0] address, input logic [31:0] data);
+    return {write, 3'b000, address, 16'h0000, write ? data : 32'h0};
+  endfunction
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      NOT_READY: return "not ready";
+      DONE: return "done";
+      REFUSED: return "refused";
+      default: return "busy";
+    endcase
+  endfunction
+
+  task automatic check_answer(input logic [63:0] answer);
+    logic [1:0] status;
+    logic [11:0] address;
+    status = answer[63:62];
+    address = flight_request[59:48];
+    if (expect_blank) begin
+      if (answer != 64'h0) error($sformatf("first answer after rst_n is %h, not all zeros", answer));
+      expect_blank = 1'b0;
+      return;
+    end
+    if (!flight_valid) return;
+    if (!flight_allowed[status]) begin
+      error($sformatf("%s of %h answered %s (answer %h)", flight_request[63] ? "write" : "read", address, status_name(status), answer));
+    end else if (status == NOT_READY) begin
+      if (answer != 64'h0) error($sformatf("not-ready answer for %h carries data: %h", address, answer));
+    end else begin
+      if (answer[61:60] != 2'b00 || answer[47:32] != 16'h0) error($sformatf("answer for %h has nonzero reserved bits: %h", address, answer));
+      if (answer[59:48] != address) error($sformatf("answer for %h carries address %h", address, answer[59:48]));
+      if ((flight_request[63] || status != DONE) && answer[31:0] != 32'h0) begin
+        error($sformatf("%s answer for %h carries data %h", status_name(status), address, answer[31:0]));
+      end
+      if (status == DONE && flight_check_data && answer[31:0] !== flight_data) begin
+        error($sformatf("read of %h returned %h, expected %h", address, answer[31:0], flight_data));
+      end
+    end
+    if (flight_keep) kept_answers.push_back(answer);
+  endtask
+
+  // Frames are shifted by one process, so that the frame logic exists once; callers queue a request and wait
+  logic [63:0] job_request [$];
+  logic [3:0] job_allowed [$];
+  logic [32:0] job_expected [$];
+  logic job_keep [$];
+  int jobs_posted = 0;
+  int jobs_done = 0;
+
+  initial begin
+    logic [63:0] request;
+    logic [63:0] answer;
+    answer = 64'h0;
+    forever begin
+      wait (jobs_posted != jobs_done);
+      request = job_request.pop_front();
+      do @(posedge ring_clk);
+      while (ring_edges < frame_last_edge + ring_gap || (align_time > 0.0 && $realtime + FRAME_NS + RING_PERIOD_NS <= align_time));
+      if (align_time > 0.0) begin
+        if ($realtime + FRAME_NS > align_time) error("a frame end could not be placed in time");
+        else ring_stretch_ns = align_time - ($realtime + FRAME_NS);
+        align_time = 0.0;
+      end
+      for (int bit_index = 63; bit_index >= 0; bit_index--) begin
+        #20.0;
+        ring_frame = 1'b1;
+        ring_sdi = request[bit_index];
+        #70.0;
+        answer[bit_index] = ring_sdo;
+        @(posedge ring_clk);
+      end
+      #20.0;
+      ring_frame = 1'b0;
+      ring_sdi = 1'b0;
+      frame_last_edge = ring_edges;
+
+      check_answer(answer);
+      flight_request = request;
+      flight_allowed = job_allowed.pop_front();
+      {flight_check_data, flight_data} = job_expected.pop_front();
+      flight_keep = job_keep.pop_front();
+      flight_valid = 1'b1;
+      jobs_done++;
+    end
+  end
+
+  task automatic ring_send_raw(input logic [63:0] request, input logic [3:0] allowed);
+    job_request.push_back(request);
+    job_allowed.push_back(allowed);
+    job_expected.push_back(33'h0);
+    job_keep.push_back(1'b0);
+    jobs_posted++;
+    wait (jobs_done == jobs_posted);
+  endtask
+
+  task automatic ring_send(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] allowed,
+                           input logic check_data, input logic [31:0] expected, input logic keep);
+    job_request.push_back(request_word(write, address, data));
+    job_allowed.push_back(allowed);
+    job_expected.push_back({check_data, expected});
+    job_keep.push_back(keep);
+    jobs_posted++;
+    wait (jobs_done == jobs_posted);
+  endtask
+
+  // A RING_ID read brings back the answer of the request before it
+  task automatic ring_flush();
+    ring_send(1'b0, RING_ID, 32'h0, ALLOW_DONE, 1'b1, RING_ID_VALUE, 1'b0);
+  endtask
+
+  task automatic ring_write(input logic [11:0] address, input logic [31:0] data);
+    ring_send(1'b1, address, data, ALLOW_DONE, 1'b0, 32'h0, 1'b0);
+  endtask
+
+  task automatic ring_write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] allowed);
+    ring_send(1'b1, address, data, allowed, 1'b0, 32'h0, 1'b0);
+  endtask
+
+  task automatic ring_check(input logic [11:0] address, input logic [31:0] expected);
+    ring_send(1'b0, address, 32'h0, ALLOW_DONE, 1'b1, expected, 1'b0);
+  endtask
+
+  task automatic ring_read_expect(input logic [11:0] address, input logic [3:0] allowed);
+    ring_send(1'b0, address, 32'h0, allowed, 1'b0, 32'h0, 1'b0);
+  endtask
+
+  // One access whose answer comes back to the caller, two frames
+  task automatic ring_access(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] allowed,
+                             output logic [1:0] status, output logic [31:0] read_data);
+    logic [63:0] answer;
+    kept_answers.delete();
+    ring_send(write, address, data, allowed, 1'b0, 32'h0, 1'b1);
+    ring_flush();
+    answer = kept_answers.pop_front();
+    status = answer[63:62];
+    read_data = answer[31:0];
+  endtask
+
+  task automatic ring_read(input logic [11:0] address, output logic [31:0] read_data);
+    logic [1:0] status;
+    ring_access(1'b0, address, 32'h0, ALLOW_DONE, status, read_data);
+  endtask
+
+  task automatic wait_ring_cycles(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // Interrupt line
+  //
+  // Where the bench knows that no record can wait, irq_low_expected asks for ring_irq low at every ring edge.
+  bit irq_low_expected = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (irq_low_expected && ring_irq !== 1'b0) error("ring_irq high while no result word can wait");
+  end
+
+  // BIST outputs on scan_out while bist_en is high
+  int bist_pin_cycles = 0;
+  bit bist_pin_done_seen = 1'b0;
+  int bist_pin_done_cycle = 0;
+
+  always @(posedge clk) begin
+    if (bist_en) begin
+      bist_pin_cycles <= bist_pin_cycles + 1;
+      if (bist_pin_cycles > 8) begin
+        if (scan_out[1] !== 1'b0) error("scan_out[1] shows a BIST fail");
+        if (bist_pin_done_seen && scan_out[0] !== 1'b1) error("scan_out[0] fell while bist_en is high");
+        if (!bist_pin_done_seen && scan_out[0] === 1'b1) begin
+          bist_pin_done_seen <= 1'b1;
+          bist_pin_done_cycle <= bist_pin_cycles;
+        end
+      end
+    end else begin
+      bist_pin_cycles <= 0;
+    end
+  end
+
+  // Vector files
+  //
+  // The lines of <run>_params.hex: 0 samples, 1 records, 2 station whose LATENCY is checked (F for none), 3 its
+  // largest correct LATENCY, 4 passes of a repeating file (0 for a file driven once), 5 pauses, then the sample
+  // before which each pause falls. <run>_setup.hex holds one write list for the start and one for each pause.
+  logic [43:0] setup_lines [0:SETUP_LIMIT-1];
+  int list_first [0:PARAM_LIMIT-1];
+  int list_end [0:PARAM_LIMIT-1];
+  int list_count = 0;
+  logic [63:0] record_lines [0:RECORD_WORD_LIMIT-1];
+  int expected_count = 0;
+  logic [63:0] param_lines [0:PARAM_LIMIT-1];
+  int param_count = 0;
+  int latency_station = 15;
+  int latency_bound = 0;
+  int pause_count = 0;
+  longint pause_position [0:PARAM_LIMIT-1];
+  longint second_mark [int];
+  logic [31:0] setup_control = 32'h0;
+  int station_period [0:8];
+
+  function automatic bit file_exists(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic longint file_length();
+    return file_passes > 0 ? longint'(file_passes) * file_count : longint'(file_count);
+  endfunction
+
+  task automatic load_vectors(input string run);
+    string prefix;
+    int line;
+    prefix = {"tests/cases/", run, "_"};
+    if (!file_exists({prefix, "samples.hex"}) || !file_exists({prefix, "setup.hex"}) || !file_exists({prefix, "records.hex"})
+        || !file_exists({prefix, "params.hex"})) begin
+      error($sformatf("vectors %s*.hex are missing", prefix));
+      finish_run();
+    end
+
+    // Samples, counted up to the first unwritten line
+    for (int item = 0; item < SAMPLE_LIMIT; item++) file_samples[item] = 20'hF_FFFF;
+    $readmemh({prefix, "samples.hex"}, file_samples);
+    file_count = 0;
+    while (file_count < SAMPLE_LIMIT && file_samples[file_count][19:17] == 3'b000) file_count++;
+
+    for (int item = 0; item < PARAM_LIMIT; item++) param_lines[item] = {64{1'b1}};
+    $readmemh({prefix, "params.hex"}, param_lines);
+    param_count = 0;
+    while (param_count < PARAM_LIMIT && param_lines[param_count] != {64{1'b1}}) param_count++;
+    if (param_count < 6 || param_lines[0] != file_count) error($sformatf("%sparams.hex does not fit the samples", prefix));
+    latency_station = int'(param_lines[2]);
+    latency_bound = int'(param_lines[3]);
+    file_passes = int'(param_lines[4]);
+    pause_count = int'(param_lines[5]);
+    for (int pause = 0; pause < pause_count; pause++) pause_position[pause] = param_lines[6 + pause];
+
+    // Write lists, each ended by FFFFFFFFFFF
+    for (int item = 0; item < SETUP_LIMIT; item++) setup_lines[item] = {44{1'b0}};
+    $readmemh({prefix, "setup.hex"}, setup_lines);
+    list_count = 0;
+    line = 0;
+    while (list_count <= pause_count) begin
+      list_first[list_count] = line;
+      while (line < SETUP_LIMIT - 1 && setup_lines[line] != {44{1'b1}}) line++;
+      list_end[list_count] = line;
+      line++;
+      list_count++;
+    end
+
+    // Values the first list leaves behind
+    setup_control = 32'h0;
+    for (int station = 0; station < 9; station++) station_period[station] = 40000;
+    for (int item = list_first[0]; item < list_end[0]; item++) begin
+      if (setup_lines[item][43:32] == 44'(CONTROL)) setup_control = setup_lines[item][31:0];
+      for (int station = 0; station < 9; station++) begin
+        if (setup_lines[item][43:32] == PERIOD + 12'(16 * station)) station_period[station] = setup_lines[item][17:0];
+      end
+    end
+
+    // Expected records, four words each, up to FFFFFFFFFFFFFFFF
+    for (int item = 0; item < RECORD_WORD_LIMIT; item++) record_lines[item] = {64{1'b1}};
+    $readmemh({prefix, "records.hex"}, record_lines);
+    expected_count = 0;
+    while (4 * expected_count + 3 < RECORD_WORD_LIMIT && record_lines[4 * expected_count] != {64{1'b1}}) expected_count++;
+    if (expected_count != param_lines[1]) error($sformatf("%srecords.hex holds %0d records, params say %0d", prefix, expected_count, param_lines[1]));
+
+    $display("vectors %s: %0d samples, %0d passes, %0d pauses, %0d write lists, %0d records", run, file_count, file_passes,
+             pause_count, list_count, expected_count);
+    map_seconds();
+    build_expected();
+  endtask
+
+  // File position of the marked sample of each second count, following the SECONDS writes of the lists;
+  // the count is 0 after rst_n
+  task automatic map_seconds();
+    longint count;
+    longint written;
+    int next_list;
+    longint position;
+    second_mark.delete();
+    count = 0;
+    written = -1;
+    next_list = 0;
+    for (longint pass = 0; pass < (file_passes > 0 ? file_passes : 1); pass++) begin
+      for (int item = 0; item < file_count; item++) begin
+        position = pass * file_count + item;
+        while (next_list < list_count && (next_list == 0 ? 0 : pause_position[next_list - 1]) <= position) begin
+          for (int line = list_first[next_list]; line < list_end[next_list]; line++) begin
+            if (setup_lines[line][43:32] == 44'(SECONDS)) written = setup_lines[line][19:0];
+          end
+          next_list++;
+        end
+        if (file_samples[item][16]) begin
+          count = written >= 0 ? written : (count + 1) % (1 << 20);
+          written = -1;
+          second_mark[int'(count)] = position;
+        end
+      end
+    end
+  endtask
+
+  // One write list of the setup file
+  task automatic apply_list(input int number);
+    if (number >= list_count) return;
+    for (int line = list_first[number]; line < list_end[number]; line++) begin
+      ring_write(setup_lines[line][43:32], setup_lines[line][31:0]);
+    end
+    ring_flush();
+  endtask
+
+  task automatic stop_adc();
+    adc_hold = 1'b1;
+    wait (adc_stopped);
+  endtask
+
+  // The answer to the last request comes back under the clock it was made with
+  task automatic slow_clock(input bit slow);
+    ring_flush();
+    repeat (4) @(posedge clk);
+    clk_slow = slow;
+    ring_gap = slow ? SLOW_GAP : 4;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Samples of the file from the fifth ADC edge on, so that the first mark can still be announced on pps; the
+  // ADC clock stops at each pause and at stop (-1 for never)
+  task automatic start_file_samples(input longint stop);
+    adc_stops.delete();
+    for (int pause = 0; pause < pause_count; pause++) begin
+      if (stop < 0 || pause_position[pause] < stop) adc_stops.push_back(pause_position[pause]);
+    end
+    if (stop >= 0) adc_stops.push_back(stop);
+    file_base = adc_edges + 5;
+    while (wrap_residue >= 0 && (file_base + file_count + 6 - fifo_zero_edge) % 16 != wrap_residue) file_base++;
+    wrap_residue = -1;
+    source_mode = SOURCE_FILE;
+    adc_hold = 1'b0;
+    wait (!adc_stopped);
+  endtask
+
+  function automatic longint file_position();
+    return adc_edges - file_base;
+  endfunction
+
+  // Record checker
+  //
+  // Each record read from the die is matched by station, second count and sample index to the next expected
+  // record of its station, and must then equal it in all four words. An expected record passed over counts as
+  // missing. A record later than every expected one of its station came from samples past the file's end.
+  int station_records [0:8][0:RECORD_WORD_LIMIT/4-1];
+  int station_size [0:8];
+  longint expected_position [0:RECORD_WORD_LIMIT/4-1];
+  int station_next [0:8];
+  int matched_count = 0;
+  int missed_count = 0;
+  int beyond_count = 0;
+  int unchecked_count = 0;
+  int read_count = 0;
+  int skipped_count = 0;
+  bit drops_allowed = 1'b0;
+  longint compare_limit = -1;
+  int matched_first [0:8];
+  int matched_last [0:8];
+
+  function automatic logic [63:0] expected_word(input int record, input int word);
+    return record_lines[4 * record + word];
+  endfunction
+
+  function automatic longint tag_position(input logic [63:0] word0);
+    if (!word0[63] || !second_mark.exists(int'(word0[45:26]))) return -1;
+    return second_mark[int'(word0[45:26])] + longint'(word0[25:0]);
+  endfunction
+
+  task automatic build_expected();
+    int station;
+    for (int item = 0; item < 9; item++) station_size[item] = 0;
+    for (int record = 0; record < expected_count; record++) begin
+      station = int'(record_lines[4 * record][59:56]);
+      if (station > 8) begin
+        error($sformatf("expected record %0d names station %0d", record, station));
+      end else begin
+        station_records[station][station_size[station]] = record;
+        station_size[station]++;
+      end
+      expected_position[record] = tag_position(expected_word(record, 0));
+    end
+    reset_checker();
+  endtask
+
+  task automatic reset_checker();
+    for (int station = 0; station < 9; station++) begin
+      station_next[station] = 0;
+      matched_first[station] = -1;
+      matched_last[station] = -1;
+    end
+    compare_limit = -1;
+    matched_count = 0;
+    missed_count = 0;
+    beyond_count = 0;
+    unchecked_count = 0;
+    read_count = 0;
+    skipped_count = 0;
+  endtask
+
+  function automatic bit tag_later(input logic [63:0] word0, input logic [63:0] reference);
+    if (word0[45:26] != reference[45:26]) return word0[45:26] > reference[45:26];
+    return word0[25:0] > reference[25:0];
+  endfunction
+
+  // Fields that every record must respect, whatever it holds
+  task automatic check_record_form(input logic [63:0] words [4]);
+    if (words[0][59:56] > 8) error($sformatf("record names station %0d", words[0][59:56]));
+    if (words[0][55:46] != 0) error($sformatf("record word 0 has nonzero reserved bits: %h", words[0]));
+    if (words[1][63:46] != 0) error($sformatf("record word 1 has nonzero reserved bits: %h", words[1]));
+    if (words[1][45:32] > 14'd10239) error($sformatf("record chip index %0d beyond the longest code", words[1][45:32]));
+    if (words[2][63:48] != {16{words[2][47]}}) error($sformatf("record word 2 is not sign-extended: %h", words[2]));
+  endtask
+
+  task automatic check_record(input logic [63:0] words [4]);
+    int station;
+    int last;
+    int found;
+    read_count++;
+    check_record_form(words);
+    station = words[0][59:56];
+    if (station > 8) return;
+    if (expected_count == 0) return;
+    found = -1;
+    for (int item = station_next[station]; item < station_size[station]; item++) begin
+      if (expected_word(station_records[station][item], 0)[45:0] == words[0][45:0]) begin
+        found = item;
+        break;
+      end
+    end
+    if (found < 0) begin
+      last = station_size[station];
+      if (last > 0 && tag_later(words[0], expected_word(station_records[station][last-1], 0))) begin
+        beyond_count++;
+        if (beyond_count <= 2) $display("record past the list: %h %h %h %h", words[0], words[1], words[2], words[3]);
+      end else if (compare_limit >= 0) begin
+        unchecked_count++;
+      end else begin
+        error($sformatf("record of station %0d, second %0d, index %0d is not expected: %h %h %h %h", station, words[0][45:26],
+                        words[0][25:0], words[0], words[1], words[2], words[3]));
+      end
+      return;
+    end
+    if (found > station_next[station]) begin
+      missed_count += found - station_next[station];
+      if (!drops_allowed && skipped_count == 0 && compare_limit < 0) begin
+        error($sformatf("%0d records of station %0d missing before second %0d, index %0d", found - station_next[station], station,
+                        words[0][45:26], words[0][25:0]));
+      end
+    end
+    station_next[station] = found + 1;
+    if (compare_limit >= 0 && expected_position[station_records[station][found]] >= compare_limit) begin
+      unchecked_count++;
+      return;
+    end
+    for (int word = 0; word < 4; word++) begin
+      if (words[word] !== expected_word(station_records[station][found], word)) begin
+        error($sformatf("station %0d record at second %0d, index %0d, word %0d is %h, expected %h", station, words[0][45:26],
+                        words[0][25:0], word, words[word], expected_word(station_records[station][found], word)));
+      end
+    end
+    matched_count++;
+    if (matched_first[station] < 0) matched_first[station] = station_records[station][found];
+    matched_last[station] = station_records[station][found];
+  endtask
+
+  // Once the ADC clock has stopped at the end of a pass, every record of the pass was made: read, skipped,
+  // dropped or waiting. The records read lie at the front of each station's list, apart from those skipped
+  // or dropped.
+  task automatic check_pass_complete(input int expected);
+    logic [31:0] waiting;
+    logic [31:0] dropped;
+    int made;
+    ring_read(RESULT_WAITING, waiting);
+    ring_read(RESULT_DROPPED, dropped);
+    made = read_count + skipped_count + int'(waiting) / 4 + int'(dropped);
+    $display("records: %0d read, %0d matched, %0d skipped, %0d waiting, %0d dropped, %0d past the list, %0d not compared; %0d expected",
+             read_count, matched_count, skipped_count, waiting / 4, dropped, beyond_count, unchecked_count, expected);
+    if (made != expected) error($sformatf("the die made %0d records, the model %0d", made, expected));
+    if (missed_count > skipped_count + int'(dropped)) error($sformatf("%0d records passed over, but only %0d skipped or dropped",
+                                                                         missed_count, skipped_count + dropped));
+  endtask
+
+  // Expected records up to a file position
+  function automatic int expected_before(input longint limit);
+    int count;
+    count = 0;
+    for (int record = 0; record < expected_count; record++) begin
+      if (expected_position[record] >= 0 && expected_position[record] < limit) count++;
+    end
+    return count;
+  endfunction
+
+  // Result reading
+  logic [63:0] last_records [$];
+
+  task automatic read_records(input int limit, output int count);
+    logic [31:0] waiting;
+    logic [63:0] words [4];
+    logic [63:0] low;
+    logic [63:0] high;
+    count = 0;
+    ring_read(RESULT_WAITING, waiting);
+    if (waiting > 256) error($sformatf("RESULT_WAITING is %0d", waiting));
+    if (waiting != 0 && ring_irq !== 1'b1) error($sformatf("ring_irq low a frame after RESULT_WAITING read %0d", waiting));
+    count = waiting / 4;
+    if (count > limit) count = limit;
+    if (count == 0) return;
+    kept_answers.delete();
+    for (int record = 0; record < count; record++) begin
+      for (int word = 0; word < 4; word++) begin
+        ring_send(1'b0, RESULT_LOW, 32'h0, ALLOW_DONE, 1'b0, 32'h0, 1'b1);
+        ring_send(1'b0, RESULT_HIGH, 32'h0, ALLOW_DONE, 1'b0, 32'h0, 1'b1);
+      end
+    end
+    ring_flush();
+    for (int record = 0; record < count; record++) begin
+      for (int word = 0; word < 4; word++) begin
+        low = kept_answers.pop_front();
+        high = kept_answers.pop_front();
+        words[word] = {high[31:0], low[31:0]};
+      end
+      for (int word = 0; word < 4; word++) begin
+        last_records.push_back(words[word]);
+        unchecked_words.push_back(words[word]);
+      end
+      records_posted++;
+    end
+    wait (records_checked == records_posted);
+  endtask
+
+  // Record checks run in a process of their own, for the same reason as the frames
+  logic [63:0] unchecked_words [$];
+  int records_posted = 0;
+  int records_checked = 0;
+
+  initial begin
+    logic [63:0] words [4];
+    forever begin
+      wait (records_posted != records_checked);
+      for (int word = 0; word < 4; word++) words[word] = unchecked_words.pop_front();
+      check_record(words);
+      records_checked++;
+    end
+  end
+
+  // Read records while the file runs, up to budget in the pass, until the ADC clock stops or the file
+  // position reaches limit (-1 for none)
+  task automatic read_while_running(input int budget, input longint limit);
+    int count;
+    while (!adc_stopped && (limit < 0 || file_position() < limit - 3000)) begin
+      if (read_count < budget) begin
+        read_records(1, count);
+        if (count == 0) wait_ring_cycles(20);
+      end else begin
+        wait_ring_cycles(20);
+      end
+    end
+    if (limit >= 0) begin
+      while (!adc_stopped && file_position() < limit) @(posedge adc_clk);
+    end
+  endtask
+
+  // Pass over records with RESULT_HIGH alone, a frame a word
+  task automatic skip_records(input int records);
+    for (int word = 0; word < 4 * records; word++) ring_read_expect(RESULT_HIGH, ALLOW_DONE);
+    ring_flush();
+    skipped_count += records;
+  endtask
+
+  // The first write list, with the ADC clock stopped
+  task automatic setup_pass();
+    irq_low_expected = 1'b0;
+    stop_adc();
+    slow_clock(1'b1);
+    apply_list(0);
+    slow_clock(1'b0);
+  endtask
+
+  // After the ADC clock has stopped for good: read up to budget records, then count what the die made
+  task automatic finish_pass(input int budget, input int expected);
+    int count;
+    slow_clock(1'b1);
+    wait_engine_idle();
+    while (read_count < budget) begin
+      read_records(budget - read_count, count);
+      if (count == 0) break;
+    end
+    check_pass_complete(expected);
+    slow_clock(1'b0);
+  endtask
+
+  // The whole file with its pauses and their write lists
+  task automatic run_pass(input int budget);
+    reset_checker();
+    start_file_samples(file_length() + 1);
+    for (int pause = 0; pause <= pause_count; pause++) begin
+      read_while_running(budget, -1);
+      wait (adc_stopped);
+      if (pause < pause_count) begin
+        slow_clock(1'b1);
+        apply_list(pause + 1);
+        slow_clock(1'b0);
+        adc_hold = 1'b0;
+        wait (!adc_stopped);
+      end
+    end
+    finish_pass(budget, expected_count);
+  endtask
+
+  // Stations that the model names for a LATENCY check must stay within its bound
+  task automatic check_latency(output logic [31:0] value);
+    value = 32'h0;
+    if (latency_station > 8) return;
+    ring_read(LATENCY + 12'(16 * latency_station), value);
+    if (value == 0 || value > latency_bound) begin
+      error($sformatf("LATENCY of station %0d is %0d cycles, outside 1 to %0d", latency_station, value, latency_bound));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ring_read(STATUS, value);
+  endtask
+
+  task automatic wait_engine_idle();
+    logic [31:0] value;
+    for (int tries = 0; tries < 40; tries++) begin
+      read_status(value);
+      if (value[ENGINE_IDLE]) return;
+    end
+    error("ENGINE_IDLE never rose");
+  endtask
+
+  // Drain everything waiting; the caller has stopped the stations
+  task automatic drain_records();
+    int count;
+    for (int tries = 0; tries < 80; tries++) begin
+      read_records(8, count);
+      if (count == 0) return;
+    end
+    error("result buffer never emptied");
+  endtask
+
+  // Own stimulus: one code of 128 chips for every station, two words per context
+  localparam int OWN_CODE_LENGTH = 128;
+  localparam logic [127:0] OWN_CODE = 128'hB3F1_0E6D_25A9_C847_7A1D_E0C5_93B6_2F48;
+
+  function automatic logic [15:0] own_signal(input int index);
+    logic chip;
+    logic signed [7:0] i_value;
+    logic signed [7:0] q_value;
+    chip = OWN_CODE[(index >> 4) % OWN_CODE_LENGTH];
+    i_value = chip ? 8'sd57 : -8'sd57;
+    q_value = index[3] ? 8'sd23 : -8'sd23;
+    if (index[0]) i_value = i_value + 8'sd3;
+    return {i_value, q_value};
+  endfunction
+
+  task automatic own_setup(input logic [8:0] stations, input int period, input bit load_codes, input bit start_on_mark);
+    irq_low_expected = 1'b0;
+    for (int station = 0; station < 9; station++) begin
+      if (stations[station]) begin
+        if (load_codes) begin
+          ring_write(CODE_ADDRESS, {21'h0, 2'(station / 3), 9'(160 * (station % 3))});
+          ring_write(CODE_DATA_LOW, OWN_CODE[31:0]);
+          ring_write(CODE_DATA_HIGH, OWN_CODE[63:32]);
+          ring_write(CODE_DATA_LOW, OWN_CODE[95:64]);
+          ring_write(CODE_DATA_HIGH, OWN_CODE[127:96]);
+        end
+        ring_write(CARRIER_FREQ + 12'(16 * station), 32'h0010_0000 * (station + 1));
+        ring_write(CODE_LENGTH + 12'(16 * station), OWN_CODE_LENGTH);
+        ring_write(PERIOD + 12'(16 * station), period);
+      end
+    end
+    ring_write(CONTROL, {start_on_mark, 6'h0, 9'h0, 7'h0, stations});
+    ring_flush();
+  endtask
+
+  task automatic start_own_samples();
+    own_base = adc_edges + 5;
+    source_mode = SOURCE_OWN;
+    adc_hold = 1'b0;
+  endtask
+
+  // Time of a coming ADC rising edge, without wander
+  function automatic realtime adc_edge_time(input longint sample_edge);
+    return last_adc_rise + (sample_edge - adc_edges) * adc_period_ns;
+  endfunction
+
+  task automatic die_reset(input bit wait_out);
+    irq_low_expected = 1'b0;
+    rst_n = 1'b0;
+    #(300.0 + 0.37 * period_ns);
+    rst_n = 1'b1;
+    fifo_zero_edge = adc_edges + 4;
+
+    // The first frame starts at the next ring edge and answers not ready from an all-zero register. Its
+    // all-zero request reads RING_ID however many edges the ring's reset synchronizer swallows.
+    expect_blank = 1'b1;
+    flight_valid = 1'b0;
+    frame_last_edge = ring_edges - ring_gap;
+    ring_flush();
+    ring_flush();
+    if (wait_out) wait_core_out();
+    irq_low_expected = 1'b1;
+  endtask
+
+  // Poll RING_STATUS until the ring sees the core out of reset
+  task automatic wait_core_out();
+    logic [31:0] value;
+    for (int tries = 0; tries < 10; tries++) begin
+      ring_read(RING_STATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    error("RING_STATUS.CORE_IN_RESET never cleared");
+  endtask
+
+  // The first core access after a core reset may be refused, but only until the ring sees the core out of
+  // reset. It is a CODE_DATA_HIGH write, so a request replayed after the reset shows as a second CODE_ADDRESS step.
+  task automatic first_access_after_reset();
+    logic [1:0] status;
+    logic [31:0] value;
+    ring_access(1'b1, CODE_DATA_HIGH, 32'h0, ALLOW_DONE | ALLOW_REFUSED, status, value);
+    wait_core_out();
+    ring_read(CODE_ADDRESS, value);
+    if (value != (status == DONE ? 1 : 0)) begin
+      error($sformatf("CODE_ADDRESS is %0d after a %s code write in the first frame after a reset", value, status_name(status)));
+    end
+  endtask
+
+  // Core soft reset from the ring; release_phase 0 to 2 ends the releasing frame that many core periods
+  // after an ADC rising edge, and -1 leaves it free
+  task automatic core_soft_reset(input int release_phase, input int hold_cycles);
+    logic [31:0] value;
+    realtime earliest;
+    longint sample_edge;
+    ring_write(RING_CONTROL, 32'h1);
+    ring_read_expect(STATUS, ALLOW_REFUSED);
+    ring_check(RING_CONTROL, 32'h1);
+    ring_read(RING_STATUS, value);
+    if (!value[0]) error("RING_STATUS.CORE_IN_RESET low while RING_CONTROL.CORE_RESET is set");
+    if (value[2]) error("RING_STATUS.IRQ high while the core is in reset");
+    irq_low_expected = 1'b1;
+    ring_write_expect(CONTROL, 32'h1, ALLOW_REFUSED);
+    ring_flush();
+    wait_ring_cycles(hold_cycles);
+    if (release_phase >= 0) begin
+      earliest = $realtime + FRAME_NS + (ring_gap + 2) * RING_PERIOD_NS;
+      sample_edge = adc_edges + longint'((earliest - last_adc_rise) / adc_period_ns) + 1;
+      align_time = adc_edge_time(sample_edge) + (release_phase + 0.5) * period_ns;
+    end
+    ring_write(RING_CONTROL, 32'h0);
+    fifo_zero_edge = adc_edges + 6;
+    irq_low_expected = 1'b0;
+  endtask
+
+  // Stations, records and flags
+  task automatic check_status_clean(input logic [31:0] mask);
+    logic [31:0] value;
+    read_status(value);
+    if ((value & mask) != 0) error($sformatf("STATUS is %h", value));
+  endtask
+
+  task automatic check_time_valid(input bit expected);
+    logic [31:0] value;
+    read_status(value);
+    if (value[TIME_VALID] !== expected) error($sformatf("STATUS.TIME_VALID is %0d, expected %0d", value[TIME_VALID], expected));
+  endtask
+
+  task automatic run_track();
+    logic [31:0] value;
+    load_vectors("track");
+    setup_pass();
+    run_pass(12);
+    check_status_clean(ERROR_FLAGS);
+    check_latency(value);
+    $display("FIGURE loop_latency_cycles %0d", value);
+  endtask
+
+  // Power-virus workload
+  //
+  // The sample rate comes from the records read. A record with TIME_VALID 1 says that no sample was lost since
+  // the marked sample, so its station has taken every sample of the file up to the record's position. The
+  // samples that a station took from the first sample of its first record read to the last of its last, over
+  // the ADC time between the rising edges of those two samples, is its rate, and the figure is the lowest of
+  // the nine. The workload itself lies between the two virus_*_ns figures.
+  task automatic run_virus();
+    logic [8:0] stations;
+    longint first_sample;
+    longint last_sample;
+    real rate;
+    real lowest;
+    load_vectors("virus");
+    setup_pass();
+    stations = setup_control[8:0];
+    reset_checker();
+    $display("FIGURE virus_from_ns %0.0f", $realtime);
+    start_file_samples(file_length() + 1);
+    read_while_running(18, -1);
+    $display("FIGURE virus_to_ns %0.0f", $realtime);
+    finish_pass(18, expected_count);
+    check_status_clean(ERROR_FLAGS);
+
+    lowest = 1.0e9;
+    for (int station = 0; station < 9; station++) begin
+      if (stations[station]) begin
+        if (matched_first[station] < 0 || expected_position[matched_first[station]] < 0) begin
+          error($sformatf("no timed record of station %0d was read", station));
+          lowest = 0.0;
+        end else begin
+          first_sample = expected_position[matched_first[station]] - station_period[station] + 1;
+          last_sample = expected_position[matched_last[station]];
+          rate = 1000.0 * (last_sample - first_sample + 1)
+                 / (adc_rise_time[file_base + last_sample] - adc_rise_time[file_base + first_sample] + adc_period_ns);
+          if (rate < lowest) lowest = rate;
+        end
+      end
+    end
+    if (stations == 0) lowest = 0.0;
+    $display("FIGURE sample_rate_msps %0.3f", lowest);
+  endtask
+
+  // Memory BIST
+  task automatic run_bist();
+    logic [31:0] value;
+    logic [63:0] reference [0:8][4];
+    logic [8:0] stations;
+    int count;
+    int seen;
+
+    // From the pin, with the SRAM-backed accesses refused while it runs
+    bist_en = 1'b1;
+    repeat (20) @(posedge clk);
+    ring_check(BIST, 32'h1);
+    ring_read_expect(RESULT_LOW, ALLOW_REFUSED);
+    ring_write_expect(CODE_DATA_HIGH, 32'h0, ALLOW_REFUSED);
+    ring_write_expect(CONTROL, 32'h1, ALLOW_REFUSED);
+    ring_write_expect(BIST, 32'h1, ALLOW_REFUSED);
+    ring_flush();
+    for (int cycle = 0; cycle < 12000 && !bist_pin_done_seen; cycle++) @(posedge clk);
+    if (!bist_pin_done_seen) error("scan_out[0] never showed BIST done");
+    else if (bist_pin_done_cycle < 4000 || bist_pin_done_cycle > 8000) error($sformatf("BIST took %0d cycles", bist_pin_done_cycle));
+    ring_check(BIST, 32'h2);
+    ring_check(CONTROL, 32'h0);
+    ring_check(CODE_ADDRESS, 32'h0);
+    repeat (200) @(posedge clk);
+    bist_en = 1'b0;
+    repeat (20) @(posedge clk);
+    ring_check(RESULT_WAITING, 32'h0);
+    $display("pin BIST done after %0d cycles", bist_pin_done_cycle);
+
+    // Traffic on three stations of three lanes, and the first record of each as a reference
+    irq_low_expected = 1'b0;
+    stations = 9'b100_010_001;
+    own_mark_spacing = 2048;
+    own_setup(stations, 512, 1'b1, 1'b1);
+    start_own_samples();
+    seen = 0;
+    last_records.delete();
+    for (int tries = 0; tries < 40 && seen < 3; tries++) begin
+      read_records(1, count);
+      if (count == 0) wait_ring_cycles(100);
+      while (last_records.size() >= 4) begin
+        for (int word = 0; word < 4; word++) reference[last_records[0][59:56]][word] = last_records[word];
+        if (!last_records[0][62]) error("first record after enable is not marked FILLING");
+        seen++;
+        for (int word = 0; word < 4; word++) void'(last_records.pop_front());
+      end
+    end
+    if (seen < 3) error("no first records before the BIST start");
+
+    // Start refused while stations run, accepted once they stop and the engine is idle
+    ring_write_expect(BIST, 32'h1, ALLOW_REFUSED);
+    ring_read(BIST, value);
+    if (value[0]) error("BIST runs after a refused start");
+    ring_read(RESULT_WAITING, value);
+    if (value == 0) error("no record waits before the BIST start");
+    ring_write(CONTROL, 32'h0);
+    wait_engine_idle();
+    ring_write(BIST, 32'h1);
+    ring_read(BIST, value);
+    if (!value[0]) error("BIST not running after an accepted start");
+    ring_read_expect(RESULT_LOW, ALLOW_REFUSED);
+    ring_write_expect(CODE_DATA_HIGH, 32'h0, ALLOW_REFUSED);
+    ring_write_expect(CONTROL, 32'h10, ALLOW_REFUSED);
+    ring_write_expect(BIST, 32'h1, ALLOW_REFUSED);
+    ring_read_expect(RESULT_WAITING, ALLOW_DONE);
+    ring_flush();
+    for (int tries = 0; tries < 20; tries++) begin
+      ring_read(BIST, value);
+      if (!value[0]) break;
+    end
+    if (value != 32'h2) error($sformatf("BIST reads %h after a ring start, not done and passed", value));
+    ring_check(RESULT_WAITING, 32'h0);
+    ring_check(CONTROL, 32'h0);
+    irq_low_expected = 1'b1;
+    wait_ring_cycles(20);
+
+    // Codes loaded again, the same first records, marked FILLING
+    irq_low_expected = 1'b0;
+    source_mode = SOURCE_IDLE;
+    own_setup(stations, 512, 1'b1, 1'b1);
+    start_own_samples();
+    seen = 0;
+    last_records.delete();
+    for (int tries = 0; tries < 40 && seen < 3; tries++) begin
+      read_records(1, count);
+      if (count == 0) wait_ring_cycles(100);
+      while (last_records.size() >= 4) begin
+        for (int word = 0; word < 4; word++) begin
+          value = 32'(last_records[0][59:56]);
+          if (word == 0 ? ({last_records[0][63:46], last_records[0][25:0]} !== {reference[value][0][63:46], reference[value][0][25:0]})
+                        : (last_records[word] !== reference[value][word])) begin
+            error($sformatf("station %0d first record word %0d after BIST is %h, before it %h", value, word, last_records[word],
+                            reference[value][word]));
+          end
+        end
+        seen++;
+        for (int word = 0; word < 4; word++) void'(last_records.pop_front());
+      end
+    end
+    if (seen < 3) error("no first records after BIST");
+    ring_write(CONTROL, 32'h0);
+    check_status_clean(32'h26);
+  endtask
+
+  // One reset of a pass, placed 5 to 8 samples after a marked sample so that the marked entry is still in
+  // the FIFO, and where the write pointer is nearest 13 of its 16 states
+  function automatic longint reset_edge(input longint mark);
+    longint best;
+    int distance;
+    int best_distance;
+    best = file_base + mark + 5;
+    best_distance = 99;
+    for (longint sample_edge = file_base + mark + 5; sample_edge <= file_base + mark + 8; sample_edge++) begin
+      distance = int'((sample_edge - fifo_zero_edge) % 16) - 13;
+      if (distance < 0) distance = -distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = sample_edge;
+      end
+    end
+    return best;
+  endfunction
+
+  // kind 0 rst_n, 1 core soft reset, 2 sample soft reset, at the second pass's marked sample; the ADC clock
+  // runs on with unmarked zero samples
+  task automatic interrupted_pass(input int kind);
+    longint mark;
+    longint sample_edge;
+    logic [31:0] seconds_before;
+    logic [31:0] value;
+    reset_checker();
+    wrap_residue = 13;
+    start_file_samples(-1);
+    mark = file_count;
+    read_while_running(6, mark - 1200);
+    ring_read(SECONDS, seconds_before);
+    sample_edge = reset_edge(mark);
+    compare_limit = sample_edge - file_base - 16;
+    $display("reset %0d at file sample %0d, write pointer about %0d", kind, sample_edge - file_base, (sample_edge - fifo_zero_edge) % 16);
+    case (kind)
+      0: begin
+        while (adc_edges < sample_edge) @(posedge adc_clk);
+        #(0.5 * adc_period_ns);
+        source_mode = SOURCE_IDLE;
+        die_reset(1'b0);
+        first_access_after_reset();
+      end
+      1: begin
+        align_time = adc_edge_time(sample_edge) + 0.5 * adc_period_ns;
+        core_soft_reset(-1, 30);
+        source_mode = SOURCE_IDLE;
+        first_access_after_reset();
+      end
+      default: begin
+        align_time = adc_edge_time(sample_edge) + 0.5 * adc_period_ns;
+        ring_write(RING_CONTROL, 32'h2);
+        source_mode = SOURCE_IDLE;
+        ring_read(RING_STATUS, value);
+        if (!value[1]) error("RING_STATUS.SAMPLE_IN_RESET low while RING_CONTROL.SAMPLE_RESET is set");
+        check_time_valid(1'b0);
+        ring_check(RING_CONTROL, 32'h2);
+        ring_write(RING_CONTROL, 32'h0);
+        fifo_zero_edge = adc_edges + 6;
+        check_time_valid(1'b0);
+      end
+    endcase
+
+    // A marked entry replayed from the FIFO would step the second count
+    ring_read(SECONDS, value);
+    if (kind < 2 && value != 0) error($sformatf("SECONDS is %0d after reset %0d", value, kind));
+    if (kind == 2 && value != seconds_before + 1) error($sformatf("SECONDS went from %0d to %0d across the sample reset", seconds_before, value));
+    check_time_valid(1'b0);
+    ring_read(RING_STATUS, value);
+    if (value[1:0] != 2'b00) error($sformatf("RING_STATUS is %h after reset %0d", value, kind));
+    ring_read(STATUS, value);
+    $display("STATUS after reset %0d: %h", kind, value);
+    ring_write(STATUS, ERROR_FLAGS);
+    if (kind < 2) begin
+      ring_check(RESULT_WAITING, 32'h0);
+    end else begin
+      ring_write(CONTROL, 32'h0);
+      wait_engine_idle();
+      drain_records();
+      if (matched_count < expected_before(compare_limit - 2 * 512)) begin
+        error($sformatf("%0d records from before the sample reset, %0d expected", matched_count, expected_before(compare_limit - 2 * 512)));
+      end
+      ring_write(RESULT_DROPPED, 32'h0);
+    end
+    irq_low_expected = 1'b1;
+    wait_ring_cycles(10);
+    irq_low_expected = 1'b0;
+  endtask
+
+  task automatic run_resets();
+    load_vectors("resets");
+    setup_pass();
+    interrupted_pass(0);
+    setup_pass();
+    interrupted_pass(1);
+    setup_pass();
+    interrupted_pass(2);
+    setup_pass();
+    run_pass(12);
+    check_status_clean(ERROR_FLAGS);
+  endtask
+
+  // Register ring
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [1:0] status;
+    logic [11:0] unmapped [12];
+    irq_low_expected = 1'b1;
+    stop_adc();
+    slow_clock(1'b1);
+
+    // Reset values
+    ring_check(RING_ID, RING_ID_VALUE);
+    ring_check(RING_CONTROL, 32'h0);
+    ring_check(RING_STATUS, 32'h0);
+    ring_check(CONTROL, 32'h0);
+    ring_check(STATUS, 32'h10);
+    ring_check(LOOP_GAINS, 32'h0C0A_0804);
+    ring_check(SLIP_THRESHOLD, 32'h0000_8000);
+    ring_check(BIST, 32'h0);
+    ring_check(SECONDS, 32'h0);
+    ring_check(RESULT_DROPPED, 32'h0);
+    ring_check(CODE_ADDRESS, 32'h0);
+    ring_check(CODE_DATA_LOW, 32'h0);
+    ring_check(CODE_DATA_HIGH, 32'h0);
+    ring_check(RESULT_WAITING, 32'h0);
+    for (int station = 0; station < 9; station++) begin
+      ring_check(CARRIER_FREQ + 12'(16 * station), 32'h0);
+      ring_check(CODE_FREQ + 12'(16 * station), 32'h1000_0000);
+      ring_check(CODE_START + 12'(16 * station), 32'h0);
+      ring_check(CODE_LENGTH + 12'(16 * station), 32'd10240);
+      ring_check(PERIOD + 12'(16 * station), 32'd40000);
+      ring_check(CYCLES_PER_CHIP + 12'(16 * station), 32'h0);
+      ring_check(LATENCY + 12'(16 * station), 32'h0);
+    end
+
+    // A result read with nothing waiting moves nothing
+    ring_read_expect(RESULT_LOW, ALLOW_DONE);
+    ring_read_expect(RESULT_HIGH, ALLOW_DONE);
+    ring_check(RESULT_WAITING, 32'h0);
+
+    // Unmapped addresses and nonzero reserved request fields
+    unmapped = '{12'h003, 12'h0FF, 12'h10D, 12'h1FF, 12'h207, 12'h20F, 12'h28F, 12'h290, 12'h300, 12'h800, 12'hC00, 12'hFFF};
+    foreach (unmapped[item]) begin
+      ring_read_expect(unmapped[item], ALLOW_REFUSED);
+      ring_write_expect(unmapped[item], 32'h1, ALLOW_REFUSED);
+    end
+    ring_send_raw(64'h1000_0000_0000_0000, ALLOW_REFUSED);
+    ring_send_raw(64'h4000_0000_0000_0000, ALLOW_REFUSED);
+    ring_send_raw(64'h0000_0001_0000_0000, ALLOW_REFUSED);
+    ring_send_raw(64'h0100_8000_0000_0000 | 64'(CONTROL) << 48, ALLOW_REFUSED);
+    ring_send_raw(64'h0000_0000_FFFF_FFFF, ALLOW_DONE);
+    ring_check(CONTROL, 32'h0);
+
+    // Read and write back
+    ring_write(RING_CONTROL, 32'h2);
+    ring_check(RING_CONTROL, 32'h2);
+    ring_read(RING_STATUS, value);
+    if (value != 32'h2) error($sformatf("RING_STATUS is %h while the sample domain is held in reset", value));
+    ring_write(RING_CONTROL, 32'h0);
+    ring_check(RING_CONTROL, 32'h0);
+    ring_write(CONTROL, 32'h81A5_0000);
+    ring_check(CONTROL, 32'h81A5_0000);
+    ring_write(CONTROL, 32'h0);
+    ring_write(LOOP_GAINS, 32'h1F1F_1F1F);
+    ring_check(LOOP_GAINS, 32'h1F1F_1F1F);
+    ring_write(LOOP_GAINS, 32'h0102_0304);
+    ring_check(LOOP_GAINS, 32'h0102_0304);
+    ring_write(SLIP_THRESHOLD, 32'hFFFF_FFFF);
+    ring_check(SLIP_THRESHOLD, 32'hFFFF_FFFF);
+    ring_write(SLIP_THRESHOLD, 32'h1234_5678);
+    ring_check(SLIP_THRESHOLD, 32'h1234_5678);
+    ring_write(RESULT_DROPPED, 32'h0);
+    ring_check(RESULT_DROPPED, 32'h0);
+    ring_write(CODE_ADDRESS, 32'h0000_0555);
+    ring_check(CODE_ADDRESS, 32'h0000_0555);
+    ring_write(CODE_DATA_LOW, 32'hDEAD_BEEF);
+    ring_check(CODE_DATA_LOW, 32'hDEAD_BEEF);
+    ring_write(CODE_DATA_HIGH, 32'h600D_F00D);
+    ring_check(CODE_DATA_HIGH, 32'h600D_F00D);
+    ring_check(CODE_ADDRESS, 32'h0000_0556);
+    for (int station = 0; station < 9; station++) begin
+      ring_write(CARRIER_FREQ + 12'(16 * station), 32'h8000_0001 + 32'h0001_1111 * station);
+      ring_write(CODE_FREQ + 12'(16 * station), 32'h7FFF_FFFF - station);
+      ring_write(CODE_START + 12'(16 * station), 32'h27FF - station);
+      ring_write(CODE_LENGTH + 12'(16 * station), station == 0 ? 32'd1 : 32'd10240 - station);
+      ring_write(PERIOD + 12'(16 * station), station == 0 ? 32'd128 : 32'd163840 - station);
+      ring_write(CYCLES_PER_CHIP + 12'(16 * station), 32'hFFFF - station);
+    end
+    for (int station = 0; station < 9; station++) begin
+      ring_check(CARRIER_FREQ + 12'(16 * station), 32'h8000_0001 + 32'h0001_1111 * station);
+      ring_check(CODE_FREQ + 12'(16 * station), 32'h7FFF_FFFF - station);
+      ring_check(CODE_START + 12'(16 * station), 32'h27FF - station);
+      ring_check(CODE_LENGTH + 12'(16 * station), station == 0 ? 32'd1 : 32'd10240 - station);
+      ring_check(PERIOD + 12'(16 * station), station == 0 ? 32'd128 : 32'd163840 - station);
+      ring_check(CYCLES_PER_CHIP + 12'(16 * station), 32'hFFFF - station);
+    end
+
+    // Second count: a written value is taken at the next marked sample
+    ring_write(SECONDS, 32'h5_4321);
+    ring_check(SECONDS, 32'h0);
+    ring_check(STATUS, 32'h10);
+    slow_clock(1'b0);
+    own_mark_spacing = 1024;
+    start_own_samples();
+    adc_hold = 1'b0;
+    while (adc_edges < own_base + 10) @(posedge adc_clk);
+    ring_check(SECONDS, 32'h5_4321);
+    ring_check(STATUS, 32'h18);
+    while (adc_edges < own_base + own_mark_spacing + 10) @(posedge adc_clk);
+    ring_check(SECONDS, 32'h5_4322);
+    source_mode = SOURCE_IDLE;
+    stop_adc();
+    slow_clock(1'b1);
+
+    // Configuration refused out of range, and while the station runs
+    ring_write_expect(PERIOD + 12'(16 * 5), 32'd127, ALLOW_REFUSED);
+    ring_write_expect(PERIOD + 12'(16 * 5), 32'd163841, ALLOW_REFUSED);
+    ring_write_expect(CODE_LENGTH + 12'(16 * 5), 32'd0, ALLOW_REFUSED);
+    ring_write_expect(CODE_LENGTH + 12'(16 * 5), 32'd10241, ALLOW_REFUSED);
+    ring_write_expect(CODE_FREQ + 12'(16 * 5), 32'h8000_0000, ALLOW_REFUSED);
+    ring_check(PERIOD + 12'(16 * 5), 32'd163835);
+    ring_check(CODE_LENGTH + 12'(16 * 5), 32'd10235);
+    ring_check(CODE_FREQ + 12'(16 * 5), 32'h7FFF_FFFA);
+    ring_check(STATUS, 32'h1C);
+    ring_write(STATUS, 32'h4);
+    ring_check(STATUS, 32'h18);
+    ring_write(CONTROL, 32'h10);
+    ring_write_expect(PERIOD + 12'(16 * 4), 32'd1000, ALLOW_REFUSED);
+    ring_write_expect(CARRIER_FREQ + 12'(16 * 4), 32'h0, ALLOW_REFUSED);
+    ring_write(PERIOD + 12'(16 * 3), 32'd1000);
+    ring_check(PERIOD + 12'(16 * 4), 32'd163836);
+    ring_check(CARRIER_FREQ + 12'(16 * 4), 32'h8004_4445);
+    ring_check(PERIOD + 12'(16 * 3), 32'd1000);
+    ring_read(STATUS, value);
+    if (value[CONFIG_REFUSED] !== 1'b1) error("CONFIG_REFUSED not set by a write to a running station");
+    ring_write(STATUS, 32'h4);
+
+    // Code writes: to a running context's words and past word 479 dropped, elsewhere done
+    ring_write(CODE_ADDRESS, 32'h0000_02C8);
+    ring_write(CODE_DATA_LOW, 32'h1);
+    ring_write_expect(CODE_DATA_HIGH, 32'h1, ALLOW_REFUSED);
+    ring_check(CODE_ADDRESS, 32'h0000_02C9);
+    ring_read(STATUS, value);
+    if (value[CODE_WRITE_DROPPED] !== 1'b1) error("CODE_WRITE_DROPPED not set by a write to a running context");
+    ring_write(STATUS, 32'h2);
+    ring_check(STATUS, 32'h18);
+    ring_write(CODE_ADDRESS, 32'h0000_03E0);
+    ring_write_expect(CODE_DATA_HIGH, 32'h1, ALLOW_REFUSED);
+    ring_check(CODE_ADDRESS, 32'h0000_03E1);
+    ring_write(CODE_ADDRESS, 32'h0000_0264);
+    ring_write(CODE_DATA_HIGH, 32'h1);
+    ring_check(CODE_ADDRESS, 32'h0000_0265);
+    ring_read(STATUS, value);
+    if (value[CODE_WRITE_DROPPED] !== 1'b1) error("CODE_WRITE_DROPPED not set by a write past word 479");
+    ring_write(STATUS, 32'h2);
+    ring_write(CONTROL, 32'h0);
+    ring_check(STATUS, 32'h18);
+    slow_clock(1'b0);
+
+    // Gaps of four, three and one ring cycles
+    ring_write(LOOP_GAINS, 32'h0A0B_0C0D);
+    ring_send(1'b0, LOOP_GAINS, 32'h0, ALLOW_DONE | ALLOW_NOT_READY, 1'b1, 32'h0A0B_0C0D, 1'b0);
+    ring_gap = 3;
+    ring_send(1'b0, RING_ID, 32'h0, ALLOW_DONE, 1'b1, RING_ID_VALUE, 1'b0);
+    ring_send(1'b0, RESULT_LOW, 32'h0, ALLOW_DONE | ALLOW_NOT_READY, 1'b0, 32'h0, 1'b0);
+    ring_send(1'b0, CONTROL, 32'h0, ALLOW_DONE, 1'b1, 32'h0, 1'b0);
+    ring_gap = 4;
+    ring_write_expect(LOOP_GAINS, 32'h0C0A_0804, ALLOW_NOT_READY);
+    ring_gap = 1;
+    ring_send(1'b0, SLIP_THRESHOLD, 32'h0, ALLOW_DONE, 1'b1, 32'h1234_5678, 1'b0);
+    ring_gap = 4;
+    ring_check(LOOP_GAINS, 32'h0C0A_0804);
+    ring_write_expect(LOOP_GAINS, 32'h1111_1111, ALLOW_NOT_READY);
+    ring_gap = 1;
+    ring_send(1'b0, LOOP_GAINS, 32'h0, ALLOW_DONE, 1'b1, 32'h1111_1111, 1'b0);
+    ring_gap = 4;
+    ring_flush();
+    ring_check(LOOP_GAINS, 32'h1111_1111);
+
+    // Busy: with the core clock stopped, an access stays in flight through the next frame
+    ring_flush();
+    clk_enable = 1'b0;
+    ring_send(1'b1, LOOP_GAINS, 32'h0C0A_0804, ALLOW_NOT_READY, 1'b0, 32'h0, 1'b0);
+    ring_send(1'b0, LOOP_GAINS, 32'h0, ALLOW_BUSY, 1'b0, 32'h0, 1'b0);
+    fork
+      begin
+        wait_ring_cycles(ring_gap + 10);
+        clk_enable = 1'b1;
+      end
+    join_none
+    ring_check(LOOP_GAINS, 32'h0C0A_0804);
+    ring_flush();
+    ring_write(STATUS, 32'h3F);
+    ring_flush();
+
+    // Core registers refused in core reset, reset to their values after it; ring registers still answer
+    core_soft_reset(-1, 10);
+    first_access_after_reset();
+    ring_check(CONTROL, 32'h0);
+    ring_check(LOOP_GAINS, 32'h0C0A_0804);
+    ring_check(SLIP_THRESHOLD, 32'h0000_8000);
+    ring_check(SECONDS, 32'h0);
+    ring_check(PERIOD + 12'(16 * 3), 32'd40000);
+    ring_check(CARRIER_FREQ + 12'(16 * 4), 32'h0);
+    ring_check(CODE_FREQ + 12'(16 * 8), 32'h1000_0000);
+    ring_check(STATUS, 32'h10);
+    ring_check(RING_STATUS, 32'h0);
+    ring_flush();
+  endtask
+
+  // Slip history: the first track's records through its filling and its steps, then the first records after
+  // it is enabled again over the old residuals. The pauses let the bench pass over the records in between.
+  task automatic run_slips();
+    logic [31:0] value;
+    longint stop;
+    int count;
+    load_vectors("slips");
+    setup_pass();
+    reset_checker();
+    stop = pause_count >= 3 ? pause_position[2] + 300 : file_length() + 1;
+    start_file_samples(stop);
+    for (int pause = 0; pause < 3 && pause < pause_count; pause++) begin
+      wait (adc_stopped);
+      slow_clock(1'b1);
+      wait_engine_idle();
+      ring_read(RESULT_WAITING, value);
+      if (pause == 0) skip_records(value / 4);
+      if (pause == 1) begin
+        skip_records(value / 4 - 4);
+        read_records(4, count);
+      end
+      if (pause == 2) read_records(value / 4, count);
+      apply_list(pause + 1);
+      slow_clock(1'b0);
+      adc_hold = 1'b0;
+      wait (!adc_stopped);
+    end
+    wait (adc_stopped);
+    finish_pass(read_count + 8, expected_before(stop - 1));
+    check_status_clean(ERROR_FLAGS);
+    check_latency(value);
+  endtask
+
+  task automatic run_contention();
+    logic [31:0] value;
+    load_vectors("contention");
+    setup_pass();
+    run_pass(12);
+    check_status_clean(ERROR_FLAGS);
+    for (int station = 0; station < 9; station++) begin
+      if (setup_control[station]) begin
+        ring_read(LATENCY + 12'(16 * station), value);
+        $display("station %0d loop latency %0d cycles", station, value);
+      end
+    end
+  endtask
+
+  // Code SRAM: host code writes to an idle context while the lane's other contexts read, then a write to a
+  // running context's words
+  task automatic run_codes();
+    logic [31:0] value;
+    int running;
+    int idle;
+    load_vectors("codes");
+    setup_pass();
+    running = -1;
+    idle = -1;
+    for (int station = 8; station >= 0; station--) begin
+      if (setup_control[station]) running = station;
+    end
+    for (int station = 0; station < 9; station++) begin
+      if (!setup_control[station] && setup_control[3 * (station / 3) +: 3] != 0) idle = station;
+    end
+    reset_checker();
+    start_file_samples(file_length() + 1);
+    if (idle >= 0) begin
+      ring_write(CODE_ADDRESS, {21'h0, 2'(idle / 3), 9'(160 * (idle % 3) + 150)});
+      for (int word = 0; word < 3; word++) begin
+        ring_write(CODE_DATA_LOW, 32'hA5A5_0000 + word);
+        ring_write(CODE_DATA_HIGH, 32'h5A5A_0000 + word);
+      end
+    end
+    if (running >= 0) begin
+      ring_write(CODE_ADDRESS, {21'h0, 2'(running / 3), 9'(160 * (running % 3))});
+      ring_write_expect(CODE_DATA_HIGH, 32'h0, ALLOW_REFUSED);
+      ring_flush();
+      ring_read(STATUS, value);
+      if (value[CODE_WRITE_DROPPED] !== 1'b1) error("CODE_WRITE_DROPPED not set by a write to a running context");
+      ring_write(STATUS, 32'h2);
+    end
+    read_while_running(12, -1);
+    wait (adc_stopped);
+    finish_pass(12, expected_count);
+    check_status_clean(ERROR_FLAGS);
+  endtask
+
+  // Result buffer overflow, then a FIFO overflow
+  task automatic run_overflow();
+    logic [31:0] value;
+    logic [31:0] dropped;
+    logic [63:0] low;
+    logic [63:0] high;
+    load_vectors("overflow");
+    setup_pass();
+    drops_allowed = 1'b1;
+    reset_checker();
+    start_file_samples(-1);
+
+    // Not read until full, so RESULT_WAITING stops at 256 and RESULT_DROPPED counts
+    while (file_position() < file_count + 100) @(posedge adc_clk);
+    ring_check(RESULT_WAITING, 32'd256);
+    if (ring_irq !== 1'b1) error("ring_irq low with the result buffer full");
+    ring_read(RESULT_DROPPED, dropped);
+    if (dropped == 0) error("RESULT_DROPPED is 0 with the result buffer overflowing");
+
+    // Half a record read leaves too little room for the next, a whole one makes room
+    kept_answers.delete();
+    for (int word = 0; word < 4; word++) begin
+      ring_send(1'b0, RESULT_LOW, 32'h0, ALLOW_DONE, 1'b0, 32'h0, 1'b1);
+      ring_send(1'b0, RESULT_HIGH, 32'h0, ALLOW_DONE, 1'b0, 32'h0, 1'b1);
+      if (word == 1) ring_send(1'b0, RESULT_WAITING, 32'h0, ALLOW_DONE, 1'b1, 32'd254, 1'b0);
+    end
+    ring_flush();
+    for (int word = 0; word < 4; word++) begin
+      low = kept_answers.pop_front();
+      high = kept_answers.pop_front();
+      unchecked_words.push_back({high[31:0], low[31:0]});
+    end
+    records_posted++;
+    read_count++;
+    wait (records_checked == records_posted);
+    ring_check(RESULT_WAITING, 32'd256);
+    ring_read(RESULT_DROPPED, value);
+    if (value <= dropped && value != 32'hFFFF) error("RESULT_DROPPED does not count on");
+
+    // The oldest records, then the newest, written after the drops
+    stop_adc();
+    slow_clock(1'b1);
+    wait_engine_idle();
+    ring_read(RESULT_DROPPED, dropped);
+    read_records(2, value);
+    ring_read(RESULT_WAITING, value);
+    skip_records(value / 4 - 3);
+    read_records(3, value);
+    ring_check(RESULT_WAITING, 32'h0);
+    ring_check(RESULT_DROPPED, dropped);
+    ring_write(RESULT_DROPPED, 32'h0);
+    ring_check(RESULT_DROPPED, 32'h0);
+    $display("records: %0d read, %0d matched, %0d skipped, %0d dropped, %0d past the list", read_count, matched_count, skipped_count,
+             dropped, beyond_count);
+    if (matched_count < 3) error("the oldest records do not match the model");
+    irq_low_expected = 1'b1;
+    wait_ring_cycles(10);
+    irq_low_expected = 1'b0;
+    slow_clock(1'b0);
+
+    // Core held in reset while samples flow, then the records match the model from the next marked sample
+    source_mode = SOURCE_IDLE;
+    adc_hold = 1'b0;
+    core_soft_reset(-1, 60);
+    first_access_after_reset();
+    ring_read(STATUS, value);
+    $display("STATUS after the core reset hold: %h", value);
+    if (value[TIME_VALID]) error("TIME_VALID set after the core reset");
+    setup_pass();
+    drops_allowed = 1'b0;
+    reset_checker();
+    start_file_samples(-1);
+    read_records_until(2);
+
+    // A burst of fast ADC edges drops samples after the marked sample: records are untimed until the next mark
+    stop_adc();
+    core_soft_reset(-1, 10);
+    first_access_after_reset();
+    setup_pass();
+    reset_checker();
+    compare_limit = 100;
+    start_file_samples(-1);
+    while (file_position() < 100) @(posedge adc_clk);
+    fast_edges = 40;
+    ring_read(STATUS, value);
+    if (!value[FIFO_OVERFLOW]) error("FIFO_OVERFLOW not set by an overflow");
+    if (value[TIME_VALID]) error("TIME_VALID still set after a sample was dropped");
+    ring_write(STATUS, 32'h1);
+    ring_read(STATUS, value);
+    if (value[FIFO_OVERFLOW]) error("FIFO_OVERFLOW not cleared by writing 1");
+    last_records.delete();
+    read_records_until(2);
+    while (last_records.size() >= 4) begin
+      low = last_records.pop_front();
+      if (low[63]) error($sformatf("record %h of a dump after the gap has TIME_VALID 1", low));
+      repeat (3) void'(last_records.pop_front());
+    end
+    while (file_position() < file_count + 100) @(posedge adc_clk);
+    check_time_valid(1'b1);
+    stop_adc();
+  endtask
+
+  // Time tags: the model's records from the next marked sample after a core reset released at each slot phase,
+  // and with a wandering ADC clock
+  task automatic run_timetag();
+    logic [31:0] value;
+    load_vectors("timetag");
+    setup_pass();
+    reset_checker();
+    start_file_samples(-1);
+    read_records_until(3);
+    for (int phase = 0; phase < 4; phase++) begin
+      source_mode = SOURCE_IDLE;
+      core_soft_reset(phase < 3 ? phase : -1, 20);
+      first_access_after_reset();
+      ring_check(SECONDS, 32'h0);
+      check_time_valid(1'b0);
+      if (phase == 3) wander_limit_ns = 3.0;
+      setup_pass();
+      ring_write(STATUS, 32'h1);
+      reset_checker();
+      start_file_samples(-1);
+      read_records_until(3);
+      if (matched_count < 3) error($sformatf("%0d records match the model after the reset %0d", matched_count, phase));
+    end
+    ring_read(STATUS, value);
+    if (value[FIFO_OVERFLOW]) error("a wander of 3 ns overflowed the FIFO");
+    stop_adc();
+  endtask
+
+  task automatic read_records_until(input int records);
+    int count;
+    for (int tries = 0; tries < 100 && read_count < records; tries++) begin
+      read_records(records - read_count, count);
+      if (count == 0) wait_ring_cycles(20);
+    end
+  endtask
+
+  // Runs
+  initial begin
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    bist_en = 1'b0;
+    scan_in = 4'h0;
+    ring_frame = 1'b0;
+    ring_sdi = 1'b0;
+    for (int station = 0; station < 9; station++) begin
+      station_next[station] = 0;
+      station_period[station] = 40000;
+    end
+    period_ns = read_period();
+    adc_period_ns = 3.0 * period_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "track";
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    #(100.0 + 0.41 * period_ns);
+    die_reset(1);
+    case (test_name)
+      "track": run_track();
+      "virus": run_virus();
+      "bist": run_bist();
+      "resets": run_resets();
+      "ring": run_ring();
+      "slips": run_slips();
+      "contention": run_contention();
+      "codes": run_codes();
+      "overflow": run_overflow();
+      "timetag": run_timetag();
+      default: error($sformatf("no run named %s", test_name));
+    endcase
+    ring_flush();
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 30000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0.0f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -5,7 +5,7 @@
 // synchronizer, with the two soft resets from the ring registers, and the
 // sample FIFO has a pair of its own, reset by either soft reset.
 module twrx_core #(
-    parameter int NUM_CORRELATORS = 5
+    parameter int NUM_CORRELATORS = 4
 ) (
     input  logic       clk,
     input  logic       rst_n,

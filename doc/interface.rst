@@ -433,4 +433,9 @@ The second count increments at every marked sample and the sample index restarts
 Memory BIST
 -----------
 
-BIST runs March C− (⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0) with all-zero and all-one words on all seven SRAMs together, at the core clock. It starts at the rising edge of ``bist_en`` (after its synchronizer) or on a ``BIST.START`` write. It takes about 5,200 cycles. ``SRAM_FAIL`` bits 8 to 14 are the code SRAMs of lanes 0, 1 and 2, the history SRAMs of lanes 0, 1 and 2, and the result SRAM. After BIST the result buffer is empty, every station's fill count is 0, and the code SRAMs must be loaded again. While ``bist_en`` is 1, ``scan_out[0]`` is ``DONE`` and ``scan_out[1]`` is ``FAIL``, and they hold until ``bist_en`` falls.
+BIST runs March C− (⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0) with all-zero and all-one words on all seven SRAMs together, at the core clock. It starts at the rising edge of ``bist_en`` (after its synchronizer) or on a ``BIST.START`` write. From the rising edge of ``bist_en`` at the pin to the rise of ``DONE`` on ``scan_out[0]`` it takes 5,151 core cycles, within ten cycles either way. ``SRAM_FAIL`` bits 8 to 14 are the code SRAMs of lanes 0, 1 and 2, the history SRAMs of lanes 0, 1 and 2, and the result SRAM. After BIST the result buffer is empty, every station's fill count is 0, and the code SRAMs must be loaded again. While ``bist_en`` is 1, ``scan_out[0]`` is ``DONE`` and ``scan_out[1]`` is ``FAIL``, and they hold until ``bist_en`` falls.
+
+Scan shift
+----------
+
+With ``test_mode`` and ``scan_en`` high and ``bist_en`` low, every register shifts on ``clk``, and ``scan_out[k]`` shows ``scan_in[k]`` delayed by the length of chain *k*. The chains are stitched after placement and their lengths differ by at most one; in the RTL, before stitching, each ``scan_out[k]`` follows ``scan_in[k]`` with no delay.

@@ -1,0 +1,146 @@
+Verification
+============
+
+The design is verified against a bit-accurate reference model, written from the specification apart from the RTL, by a self-checking top-level testbench written from the specification by a different engineer. The bench instantiates ``twrx_chip`` and drives only its ports. The sign-off command builds it with Verilator and runs it on the RTL and, later, on the synthesized and final netlists.
+
+Reference model
+---------------
+
+The reference model (``model/twrx_model.py``) is a bit-accurate Python model of the demodulator, written from the documents *Kalgoorlie-TWRX specification* and *Interface* alone. It takes one sample at a time through the time base and every running context, and serves each dump in the loop engine before the next sample. ``model/gen_vectors.py`` drives it with synthetic signals and writes the testbench vectors into ``tests/cases/``, and ``model/test_model.py`` checks it against cases worked by hand. Both use only the standard library and numpy.
+
+.. code-block:: sh
+
+   python3 model/test_model.py        # or: python3 -m pytest model
+   python3 model/gen_vectors.py       # all runs, about 2 s
+   python3 model/gen_vectors.py --correlators 4 track
+
+What the model covers
+~~~~~~~~~~~~~~~~~~~~~
+
+* The lane datapath per sample: the 48-bit carrier NCO, the 64-entry sine and cosine table, the mixer with its rounding divide by 128, ``NUM_CORRELATORS`` (4, 5 or 6) taps half a chip apart with the window rule, the 24-bit accumulators, the dump with the state after the NCO steps, and the code NCO with its wrap at the code length.
+* The loop engine per epoch: the fold, the twelve CORDIC iterations on 27-bit values, the carrier and code loop filters, the NCO words in closed loop (in force from sample *n* + 6), the unwrapping of carrier and code phase, the residual and integer cycles, and the slip check with its fill count, running sum and 128-entry history.
+* The record format, the time base (seconds, sample index, marks, the ``SECONDS`` load, ``TIME_VALID``), and the core register map with its reset values, legal ranges and refusals.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Cycle timing. The model has no FIFO, no slot phase and no wander. The engine is taken to serve every dump before the next one of the same station, which holds for legal settings, so ``OVERRUN`` is always 0. The order in which the engine serves stations that dump on the same sample is not modelled, and the record file lists them by station number. The bench matches records by station and time tag, so this order does not matter.
+* Closed loops under contention. The *n* + 6 rule holds only without contention, so the vectors close the loop of at most one station.
+* The exact ``LATENCY`` count. It depends on where the lane loads its dump registers in its pipeline, so the vectors give only the specification's bound of 15 cycles.
+* The result buffer's occupancy, ``RESULT_DROPPED`` and ``ring_irq``. The model lists every record that the samples produce, whether or not the host reads it in time.
+* The register ring, BIST, the soft resets, the FIFO overflow and the gap flag. Runs that reset the die use a repeating input instead (below).
+* The taps outside early, prompt and late enter records only through ``OUTER``, so a fault in one of them shows only as a changed magnitude sum.
+* The code SRAM's prefetch and read slots. The model reads chips straight from the code words, which is what correct read slots give.
+
+Vectors
+~~~~~~~
+
+Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is marked, so the records do not depend on how long the setup writes take. The stations' registers are written before ``CONTROL``, and ``SECONDS``, where a run sets it, is written last, so that the second count and the first period start at the same marked sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - samples
+     - records
+     - stations
+     - what it shows
+   * - ``track``
+     - 17,920
+     - 140
+     - 4, closed loop
+     - pull-in from a carrier offset, period 128, 140 epochs so the slip history fills, a second mark, a code of 201 chips that wraps
+   * - ``virus``
+     - 896
+     - 63
+     - all nine, open loop
+     - full-scale input with every bit toggling, period 128, the largest legal ``CODE_FREQ``
+   * - ``contention``
+     - 1,000
+     - 60
+     - all nine, open loop
+     - five stations on period 128, four on 131, 137, 150 and 192, a second mark
+   * - ``slips``
+     - 34,656
+     - 270
+     - 7, closed loop
+     - a carrier phase step of 1/8 cycle after epoch 130, then disable and enable again with another code start and residual, and 132 more epochs
+   * - ``codes``
+     - 2,048
+     - 56
+     - 0 to 5 and 8, open loop
+     - two contexts of lane 0 and three of lane 1 enabled by one write at equal code phase with different codes, code lengths of 77, 150, 200 and 1,000 chips, starts just before a wrap
+   * - ``resets``
+     - 2,048, 3 passes
+     - 36
+     - 0 and 5
+     - a repeating input for resets in mid-traffic
+   * - ``timetag``
+     - 1,024, 4 passes
+     - 32
+     - 2
+     - a repeating input for core resets at each slot phase and a wandering ``adc_clk``
+   * - ``overflow``
+     - 1,024, 2 passes
+     - 144
+     - all nine, period 128
+     - a repeating input that fills the result buffer in one pass
+
+In a run marked with passes, the samples file is one period of a repeating input with a mark on its first line. A station enabled by the setup list starts at the next mark, so after any reset the bench can write the setup list again and expect the records to repeat the list from its beginning, with the same second counts.
+
+Two runs need the sample stream to stop. A pause stops ``adc_clk`` before the rising edge that takes the I of a given sample, and the bench performs the next write list of the setup file before it goes on. Every pause falls in the middle of each running station's period, with no NCO word pending, so a pause changes no record. ``slips`` disables and enables its station in a pause, and ``track`` and ``slips`` place further pauses where the bench can drain the result buffer. The ring reads a record in eight frames of at least 68 ring cycles, about 54 us, while a station at the shortest period makes one every 3.2 us. Without the pauses, most records of a long run are dropped.
+
+Readings chosen where the documents are silent
+----------------------------------------------
+
+#. The running sum is cleared whenever the fill count is, at enable, at a core reset and after BIST. The mean after 128 epochs is then the mean of the new track alone.
+#. ``CARRIER_FREQ``, ``CODE_START``, ``CONTROL`` and the second count reset to 0, because no other value is given. The first marked sample after a reset therefore has second count 1 unless ``SECONDS`` was written.
+#. A ``SECONDS`` write is used once, at the next marked sample. Later marks increment from it.
+#. The range checks of ``PERIOD``, ``CODE_LENGTH`` and ``CODE_FREQ`` apply to all 32 written bits, so a value with bits set above the field is refused. Bits outside the listed fields of other registers are dropped.
+#. A write to a read-only register or field is answered done and has no effect. A ``CODE_ADDRESS`` with ``LANE`` 3 drops the code write as a word above 479 does.
+#. ``START_ON_MARK`` is taken when the station's enable bit is set.
+#. ``CODE_START`` must be below ``CODE_LENGTH``. The model lets the chip index count on to 2\ :sup:`14` otherwise, and no vector relies on it.
+#. The CORDIC's *x* and *y* wrap at 27 bits after every iteration, and *z* needs no wrap, since it stays within ±18,177. The record carries *z* as 16 bits.
+#. ``r + 0x8000`` wraps at 48 bits before the shift that gives the integer cycles. The slip test computes ``r − mean`` and its magnitude in 64 bits, compares it with ``SLIP_THRESHOLD`` zero-extended, and flags only a difference strictly above the threshold.
+#. A code word from the engine of 2\ :sup:`31` or more is used as it is, and still shifts the window at most once per sample (when ϕ[31] changes).
+#. When the sample stream stops, the lane takes a pending NCO word in an idle slot, so the word is in force from the first sample after the stop.
+#. With ``NUM_CORRELATORS`` 6 the prompt is tap 2, as with 5, so the vectors for 5 serve 6 unchanged. With 4 the prompt is tap 1 and the vectors must be written again with ``--correlators 4``.
+#. The write pointer of the slip history is not cleared at enable. It does not matter, because the fill count keeps every word of the old track out of the sum and the test.
+
+Testbench
+---------
+
+``tb/twrx_tb.sv`` drives the die's ports only: ``clk`` at the period that sign-off gives (``+period_ns``), ``adc_clk`` at exactly three core periods (the core half period is cut to the picosecond so the ratio stays exact), ``ring_clk`` at 100 ns, the ADC samples and ``pps`` from the vector files, and the register ring through tasks that check every answer's status. Each record read over the ring is matched to the model's record with the same station, second and sample index, and all four words must be equal. Within one station no record may be passed over unless it was counted as skipped or dropped, and at the end of a pass the records read, skipped, waiting and dropped must add up to the model's. ``ring_irq`` and ``scan_out`` are checked in every cycle where the interface defines them. No output is judged before reset has acted, since gate-level runs start from random state.
+
+Simulating a 55,000-cell die at about 35,000 core cycles a second, the bench cannot read every record over a ring that takes 54 us a record. Each run therefore reads a subset of the records bit for bit and counts the rest. While no sample flows (setup and drain phases), the bench slows ``clk`` to 97 ns to save simulated time; every phase in which samples flow runs at the sign-off period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``track``
+     - one station in closed loop, uncontended, against the model; reads ``LATENCY`` and prints ``FIGURE loop_latency_cycles``
+   * - ``virus``
+     - the power-virus workload: nine stations, full-scale input with every bit toggling, period 128, the largest code rate, the result buffer read continuously; prints ``FIGURE sample_rate_msps`` from the records' sample indices against the ADC time, and the window of the toggling input for the power check
+   * - ``bist``
+     - BIST from ``bist_en`` with ``scan_out`` done and fail; a ring start refused while a station runs and accepted when all are disabled and the engine is idle; SRAM accesses refused during BIST; the buffer empty after; records equal to those before BIST once the codes are loaded again
+   * - ``resets``
+     - ``rst_n``, the core soft reset and the sample soft reset, each alone in mid-traffic with the FIFO pointers near their wrap, an access in the first ring cycle after each release, and records equal to the model's from the next marked sample
+   * - ``ring``
+     - every register's reset value and access, refused, busy and not-ready answers, gaps of four, three and one ring cycles
+   * - ``slips``
+     - the slip history across its fill of 128 epochs, a carrier phase step, and a disable and re-enable over another track's residuals
+   * - ``contention``
+     - nine stations in open loop, equal and staggered periods
+   * - ``codes``
+     - contexts of one lane enabled by one write at equal code phase, codes that cross words and wrap at lengths that are not multiples of 64, code writes to running contexts refused
+   * - ``overflow``
+     - result buffer overflow (``RESULT_DROPPED``, ``RESULT_WAITING`` at 256, whole records after it) and FIFO overflow from a burst of fast ADC edges (``FIFO_OVERFLOW``, ``TIME_VALID``)
+   * - ``timetag``
+     - the same input tagged identically after a core reset released at each of the three slot phases, and under 3 ns of ADC clock wander
+
+Design review coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 and S4 in ``timetag``; R5 in ``slips`` and ``bist``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``. A core soft reset in the middle of a track with a full slip history is not covered, since the ``resets`` vectors stay below 128 epochs.

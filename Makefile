@@ -3,9 +3,9 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/twrx_chip.toml
-JOBS ?= 8
+JOBS ?= 6
 
-.PHONY: all vectors model-test bench function ci early floorcheck signoff clean
+.PHONY: all vectors model-test bench function ci ci-function ci-flow early signoff clean
 
 all: place
 
@@ -20,22 +20,27 @@ model-test:
 
 # sign-off groups while working
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
 
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
-early: place
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
+early: global-place
+	$(SIGNOFF) run $(CONFIG) -j 4 --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
-floorcheck: place
-	$(PYTHON) tests/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
+# continuous integration: the function checks and the flow through global placement side by side
+ci-function: model-test function
 
-# continuous integration
-ci: model-test function flow-ci early floorcheck
+ci-flow: flow-ci
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-bad
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 # whole sign-off from a clean checkout
-signoff: final
+signoff: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 clean:

@@ -40,3 +40,50 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Board loads on the output pads exceed the pads' own Liberty limits while their tables reach 15 pF.
+[[timing.macro_pin]]
+name = ["u_pad_ring_sdo/pad", "u_pad_ring_irq/pad", "u_pad_scan_out*/pad"]
+reason = "board loads of 8 and 12 pF, inside the output pad's delay tables"
+
+# Board drivers and loads, as the SDC chooses them
+[[timing.port]]
+name = ["ring_sdo", "ring_irq"]
+load_ff = 8000
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 12000
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_8"
+
+# Scan inputs: a fifth of the clk period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.667]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "adc_data*", "ring_frame", "ring_sdi"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "ring_sdo", "ring_irq"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# The ADC keeps sampling during BIST.
+[[timing.clock]]
+name = "adc_clk"
+modes = ["bist"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["bist"]
+input_ns = [0.0, 5.0]
+both_edges = true

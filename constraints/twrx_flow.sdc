@@ -1,0 +1,50 @@
+# Flow constraints: every clock at once, with the test pins free
+
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name adc_clk -period 25.0 [get_ports adc_clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+
+# Clock muxes
+# test_mode is left free, so both inputs of each clock mux reach its registers. Once the tree is built, each mux
+# output gets one generated clock for each input. Before that they would stop the tree builder (CTS-0114), and
+# the masters pass through the mux unnamed.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+  foreach {unit name} {u_adc_clock_mux adc_clk u_ring_clock_mux ring_clk} {
+    set mux u_core/$unit/u_mux
+    # The mux passes its functional clock while test_mode is low.
+    create_generated_clock -name ${name}_muxed -combinational -add -master_clock $name \
+      -source [get_pins $mux/A0] [get_pins $mux/X]
+    # The mux passes clk while test_mode is high.
+    create_generated_clock -name ${name}_test -combinational -add -master_clock clk \
+      -source [get_pins $mux/A1] [get_pins $mux/X]
+    # Only one clock leaves the mux at a time, and the test clock never times the interface's own pins.
+    set_clock_groups -physically_exclusive -group [get_clocks "$name ${name}_muxed"] -group [get_clocks ${name}_test]
+  }
+} else {
+  # In test mode the tester times the ADC and ring pins, so clk through the muxes never times them.
+  set_false_path -from [get_ports {adc_data* ring_frame ring_sdi}] -to [get_clocks clk]
+  # The ring outputs are timed against ring_clk alone, for the same reason.
+  set_false_path -from [get_clocks clk] -to [get_ports {ring_sdo ring_irq}]
+}
+
+source constraints/twrx_common.sdc
+
+# Synchronizers
+# The synchronizers' own bounds name flop pins, which the scan swap replaces after this file is read, so the
+# flow holds those crossings to the bounds between domains alone.
+
+# Test pins
+# scan_en is left free too, so shift paths get hold repair. The test pins are static within a mode, so a zero
+# delay on clk lets the timer follow them and a bound stands in for a budget.
+set test_inputs [get_ports {test_mode scan_en bist_en}]
+set_input_delay -clock clk 0.0 $test_inputs
+set_max_delay -ignore_clock_latency 8.0 -from $test_inputs
+# Static test pins have no hold relation to any clock.
+set_false_path -hold -from $test_inputs
+
+# Scan outputs
+# Shift runs at 50 ns, so a budget of a fifth of the core period only keeps the chain ends near their pads.
+set scan_outputs [get_ports scan_out*]
+set_output_delay -clock clk -max [expr {0.2 * 8.333}] $scan_outputs
+set_output_delay -clock clk -min 0.0 $scan_outputs

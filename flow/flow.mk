@@ -1,0 +1,84 @@
+# Physical flow: synthesis, floorplan and placement through OpenROAD-flow-scripts
+
+FLOW_BUILD ?= build/flow
+RTL_DIR ?= rtl
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/twrx_chip/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD) RTL_DIR=$(CURDIR)/$(RTL_DIR)
+OPENROAD = openroad -no_init -exit -threads 8
+
+# Stage inputs
+SYNTH_INPUTS = flow/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/twrx_flow.sdc constraints/twrx_common.sdc
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl \
+  flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl
+
+# Content stamps
+# A stage's hash covers its own inputs and the hash of the stage before. The file is rewritten only when the
+# hash changes, so make's date rule redoes a stage exactly when some input's content changed.
+define content_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(filter-out flow-always,$^) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha: $(SYNTH_INPUTS) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha $(FLOORPLAN_INPUTS) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha $(PLACE_INPUTS) flow-always
+	$(content_stamp)
+
+.PHONY: flow-always
+flow-always:
+
+# Stages
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sha $(FLOW_STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/place.sha $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+.PHONY: synth floorplan global-place place
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+global-place: $(FLOW_STAMPS)/global_place.done
+place: $(FLOW_STAMPS)/place.done
+
+# CI
+# The flow through global placement, then the constraint, supply and macro checks in every mode.
+.PHONY: flow-ci flow-check floorplan-check floorplan-check-bad
+flow-ci: global-place
+	$(MAKE) -f flow/flow.mk flow-check PLACED_ODB=$(GLOBAL_PLACED_ODB)
+flow-check:
+	status=0; for mode in flow func shift bist; do \
+	  CHECK_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/flow_check.tcl || status=1; \
+	done; exit $$status
+FLOORPLAN_ODB ?= $(GLOBAL_PLACED_ODB)
+floorplan-check: global-place
+	PLACED_ODB=$(FLOORPLAN_ODB) $(OPENROAD) tests/check_floorplan.tcl
+
+# The floorplan check must fail on a database broken on purpose.
+floorplan-check-bad: global-place
+	! PLACED_ODB=$(FLOORPLAN_ODB) FLOORPLAN_CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) tests/check_floorplan.tcl
+
+# Slow-corner timing of the placed design in every mode, into the build folder
+.PHONY: place-report
+place-report: place
+	for mode in func shift bist flow; do \
+	  REPORT_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.rpt || exit 1; \
+	done

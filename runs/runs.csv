@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cell_area_um2,cells,note
+place-01,2026-12-21,uncommitted,global_place,,,,13.6%,,4690906,1693915,76582,first full-size RTL; the grid script had lost its core grid; 17186 unconstrained SCE endpoints in the flow SDC
+place-02,2026-12-21,uncommitted,resize,,,,,,4464727,1544287,72511,all CI checks clean at global placement; repair_design stopped on RSZ-0169 from the platform SRAM view
+place-03,2026-12-21,uncommitted,detail_place,-11.422,-28564.68,-0.671,14.5%,,4464727,1565990,84372,placed slow corner in func with ideal clocks and no repair; floorplan check and early sign-off pass
+place-04,2026-12-21,uncommitted,detail_place,-12.739,-26845.22,-0.698,14.3%,,4448640,1546264,83068,CI flow clean in all four SDCs; floorplan check passes; 8252 func endpoints miss setup in RTL depth
+place-04-grt,2026-12-21,uncommitted,global_route,,,,56,,4448640,1546264,83068,trial global route of place-04; overflows at row 2's channel and beside u_history2
+place-05,2026-12-21,uncommitted,detail_place,-7.446,-12822.07,-0.698,14.9%,,4337848,1469927,78368,newer RTL (66423 cells without ABC buffers); same flow as place-04; worst path u_lane0/select_mix to m_lead

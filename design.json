@@ -2,6 +2,8 @@
   "top": "twrx_chip",
   "files": [
     "rtl/twrx_adc_if.sv",
+    "rtl/twrx_adder_block.sv",
+    "rtl/twrx_angle_sums.sv",
     "rtl/twrx_bist.sv",
     "rtl/twrx_bist_collar.sv",
     "rtl/twrx_chip.sv",
@@ -17,6 +19,7 @@
     "rtl/twrx_reset_sync.sv",
     "rtl/twrx_result_buffer.sv",
     "rtl/twrx_ring_if.sv",
+    "rtl/twrx_select_adder.sv",
     "rtl/twrx_sincos_table.sv",
     "rtl/twrx_sram_256x64.sv",
     "rtl/twrx_sram_512x64.sv",

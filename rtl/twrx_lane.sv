@@ -1,11 +1,11 @@
 // Correlator lane. Three station contexts share one pipelined datapath, one context per core
-// cycle: context c reads its carrier table entry at phase c - 1, steps its code NCO, the lower
-// half of its carrier phase and the mixer products at phase c, the upper half of the carrier
-// phase, its chip window and the mixer sum at phase c + 1, and its correlators at phase c + 2
-// (phases of the registered slot broadcast). Each context's registers sit behind their own clock
-// gates, so every state loop closes in one cycle and comes round again three cycles later. A dump
-// loads two cycles after the NCO stage of its last sample, and words from the engine are taken in
-// the NCO stage 13 cycles after that load.
+// cycle: context c reads its carrier table entry and its code NCO operands at phase c - 1, steps
+// its code NCO, the lower half of its carrier phase and the mixer products at phase c, the upper
+// half of the carrier phase, its chip window and the mixer sum at phase c + 1, and its
+// correlators at phase c + 2 (phases of the registered slot broadcast). Each context's registers
+// sit behind their own clock gates, so every state loop closes in one cycle and comes round again
+// three cycles later. A dump loads two cycles after the NCO stage of its last sample, and words
+// from the engine are taken in the NCO stage 13 cycles after that load.
 module twrx_lane #(
     parameter int LANE = 0,
     parameter int NUM_CORRELATORS = 4
@@ -141,19 +141,14 @@ module twrx_lane #(
     logic [2:0]       overrun_flag;
     logic [2:0][7:0]  latency_value;
 
-    // Table stage: the context that reaches its NCO stage next cycle
+    // Table stage: the context that reaches its NCO stage next cycle. Its table index is the
+    // upper carrier phase its mix stage left one cycle earlier, kept in a register of its own so
+    // that no context multiplexer stands in front of the table.
     logic [5:0]        theta_table;
     logic signed [5:0] table_cosine;
     logic signed [5:0] table_sine;
     logic signed [5:0] cosine_q;
     logic signed [5:0] sine_q;
-
-    always_comb begin
-        theta_table = '0;
-        for (int c = 0; c < 3; c++) begin
-            theta_table |= theta_high[c][7:2] & {6{select_correlate[c]}};
-        end
-    end
 
     twrx_sincos_table u_table (
         .index  (theta_table),
@@ -190,8 +185,6 @@ module twrx_lane #(
     always_comb begin
         theta_low_n = '0;
         carrier_freq_n = '0;
-        code_phase_n = '0;
-        code_freq_n = '0;
         chip_n = '0;
         count_n = '0;
         code_start_n = '0;
@@ -200,13 +193,36 @@ module twrx_lane #(
         for (int c = 0; c < 3; c++) begin
             theta_low_n |= theta_low[c] & {24{select_nco[c]}};
             carrier_freq_n |= carrier_freq[c] & {32{select_nco[c]}};
-            code_phase_n |= code_phase[c] & {32{select_nco[c]}};
-            code_freq_n |= code_freq[c] & {32{select_nco[c]}};
             chip_n |= chip[c] & {14{select_nco[c]}};
             count_n |= sample_count[c] & {18{select_nco[c]}};
             code_start_n |= code_start_q[c] & {14{select_nco[c]}};
             last_chip_n |= last_chip_q[c] & {14{select_nco[c]}};
             period_last_n |= period_last_q[c] & {18{select_nco[c]}};
+        end
+    end
+
+    // Code NCO operands, taken one cycle ahead in the table stage so that the adder starts from
+    // registers. A context's state last changed in its NCO stage three cycles back, so the copy
+    // is exact.
+    logic [31:0] code_phase_table;
+    logic [31:0] code_freq_table;
+
+    always_comb begin
+        code_phase_table = '0;
+        code_freq_table = '0;
+        for (int c = 0; c < 3; c++) begin
+            code_phase_table |= code_phase[c] & {32{select_correlate[c]}};
+            code_freq_table |= code_freq[c] & {32{select_correlate[c]}};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_phase_n <= '0;
+            code_freq_n <= '0;
+        end else begin
+            code_phase_n <= code_phase_table;
+            code_freq_n <= code_freq_table;
         end
     end
 
@@ -420,6 +436,16 @@ module twrx_lane #(
     end
 
     assign theta_high_next = m_init ? '0 : theta_high_m + {{16{m_freq_high[7]}}, m_freq_high} + {23'b0, m_theta_carry};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            theta_table <= '0;
+        end else if (enabled_m && (m_init || m_step)) begin
+            theta_table <= theta_high_next[7:2];
+        end else begin
+            theta_table <= theta_high_m[7:2];
+        end
+    end
 
     always_comb begin
         window_m = '0;
@@ -1026,6 +1052,7 @@ module twrx_lane #(
     twrx_sram_512x64 u_code_sram (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (sram_enable_q),
         .write        (sram_write_q),
         .address      (sram_address_q),

@@ -289,9 +289,27 @@ module twrx_loop_engine #(
 
     assign prompt_i = word[47:24];
     assign prompt_q = word[23:0];
-    // The folded vector needs 25 bits, the CORDIC's x and y take it as 27
-    assign fold_x = prompt_i[23] ? -26'(prompt_i) : 26'(prompt_i);
-    assign fold_y = prompt_i[23] ? -25'(prompt_q) : 25'(prompt_q);
+    // The folded vector needs 25 bits, the CORDIC's x and y take it as 27. A negation is the
+    // inverse plus one.
+    twrx_select_adder #(
+        .WIDTH          (26),
+        .INCREMENT_ONLY (1'b1)
+    ) u_fold_x_adder (
+        .a        (26'(prompt_i) ^ {26{prompt_i[23]}}),
+        .b        ('0),
+        .carry_in (prompt_i[23]),
+        .sum      (fold_x)
+    );
+
+    twrx_select_adder #(
+        .WIDTH          (25),
+        .INCREMENT_ONLY (1'b1)
+    ) u_fold_y_adder (
+        .a        (25'(prompt_q) ^ {25{prompt_i[23]}}),
+        .b        ('0),
+        .carry_in (prompt_i[23]),
+        .sum      (fold_y)
+    );
 
     // The CORDIC pipeline only moves during a service
     twrx_clock_gate u_cordic_gate (
@@ -340,16 +358,34 @@ module twrx_loop_engine #(
     assign carrier_error = {discriminator, 16'b0};
     assign carrier_integral = carrier_error >>> carrier_ki;
     assign carrier_proportional = carrier_error >>> carrier_kp;
-    assign carrier_integrator_next = carrier_integrator_q + carrier_integral;
+
+    twrx_select_adder #(
+        .WIDTH (32)
+    ) u_carrier_integrator_adder (
+        .a        (carrier_integrator_q),
+        .b        (carrier_integral),
+        .carry_in (1'b0),
+        .sum      (carrier_integrator_next)
+    );
 
     // The word adds three terms in carry-save form, so it takes one adder after the shifters
     assign carrier_save_sum = carrier_integrator_q ^ carrier_integral ^ carrier_proportional;
     assign carrier_save_carry = (carrier_integrator_q & carrier_integral) | (carrier_integrator_q & carrier_proportional) | (carrier_integral & carrier_proportional);
-    assign carrier_word = carrier_save_sum + (carrier_save_carry << 1);
+
+    twrx_select_adder #(
+        .WIDTH (32)
+    ) u_carrier_word_adder (
+        .a        (carrier_save_sum),
+        .b        (carrier_save_carry << 1),
+        .carry_in (1'b0),
+        .sum      (carrier_word)
+    );
 
     // Early and late magnitudes, then their difference
     logic [23:0]        magnitude_i_q;
     logic [23:0]        magnitude_q_q;
+    logic [23:0]        magnitude_i;
+    logic [23:0]        magnitude_q;
     logic [24:0]        envelope;
     logic [24:0]        envelope_q;
     logic [24:0]        early_envelope_q;
@@ -363,14 +399,34 @@ module twrx_loop_engine #(
         end
     end
 
+    twrx_select_adder #(
+        .WIDTH          (24),
+        .INCREMENT_ONLY (1'b1)
+    ) u_magnitude_i_adder (
+        .a        (word[47:24] ^ {24{word[47]}}),
+        .b        ('0),
+        .carry_in (word[47]),
+        .sum      (magnitude_i)
+    );
+
+    twrx_select_adder #(
+        .WIDTH          (24),
+        .INCREMENT_ONLY (1'b1)
+    ) u_magnitude_q_adder (
+        .a        (word[23:0] ^ {24{word[23]}}),
+        .b        ('0),
+        .carry_in (word[23]),
+        .sum      (magnitude_q)
+    );
+
     always_ff @(posedge cordic_clk or negedge rst_n) begin
         if (!rst_n) begin
             magnitude_i_q <= '0;
             magnitude_q_q <= '0;
             envelope_q <= '0;
         end else begin
-            magnitude_i_q <= word[47] ? -word[47:24] : word[47:24];
-            magnitude_q_q <= word[23] ? -word[23:0] : word[23:0];
+            magnitude_i_q <= magnitude_i;
+            magnitude_q_q <= magnitude_q;
             envelope_q <= envelope;
         end
     end
@@ -420,10 +476,26 @@ module twrx_loop_engine #(
     assign code_error = 32'(code_error_q);
     assign code_integral = code_error >>> code_ki;
     assign code_proportional = code_error >>> code_kp;
-    assign code_integrator_next = code_integrator_q + code_integral;
     assign code_save_sum = code_integrator_q ^ code_integral ^ code_proportional;
     assign code_save_carry = (code_integrator_q & code_integral) | (code_integrator_q & code_proportional) | (code_integral & code_proportional);
-    assign code_word = code_save_sum + (code_save_carry << 1);
+
+    twrx_select_adder #(
+        .WIDTH (32)
+    ) u_code_integrator_adder (
+        .a        (code_integrator_q),
+        .b        (code_integral),
+        .carry_in (1'b0),
+        .sum      (code_integrator_next)
+    );
+
+    twrx_select_adder #(
+        .WIDTH (32)
+    ) u_code_word_adder (
+        .a        (code_save_sum),
+        .b        (code_save_carry << 1),
+        .carry_in (1'b0),
+        .sum      (code_word)
+    );
 
     // NCO words, both at once; none once the station has been disabled or enabled afresh
     logic [2:0]  nco_write_q;
@@ -512,7 +584,15 @@ module twrx_loop_engine #(
     assign partial_single = multiplier_q[14] ? code_unwrapped_q : 48'd0;
     assign product_save_sum = partial_shifted ^ partial_double ^ partial_single;
     assign product_save_carry = (partial_shifted & partial_double) | (partial_shifted & partial_single) | (partial_double & partial_single);
-    assign product_next = product_save_sum + (product_save_carry << 1);
+
+    twrx_select_adder #(
+        .WIDTH (48)
+    ) u_product_adder (
+        .a        (product_save_sum),
+        .b        (product_save_carry << 1),
+        .carry_in (1'b0),
+        .sum      (product_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -535,8 +615,30 @@ module twrx_loop_engine #(
     logic               filling_q;
     logic               slip_q;
     logic [55:0]        running_sum_next;
+    logic [31:0]        cycles_rounded;
+    logic [48:0]        distance;
 
     assign running_sum_next = sum_q - (history_full_q ? {{8{oldest_q[47]}}, oldest_q} : 56'd0);
+
+    twrx_select_adder #(
+        .WIDTH          (32),
+        .INCREMENT_ONLY (1'b1)
+    ) u_cycles_adder (
+        .a        (residual_q[47:16]),
+        .b        ('0),
+        .carry_in (residual_q[15]),
+        .sum      (cycles_rounded)
+    );
+
+    twrx_select_adder #(
+        .WIDTH          (49),
+        .INCREMENT_ONLY (1'b1)
+    ) u_distance_adder (
+        .a        (49'(deviation_q) ^ {49{deviation_q[49]}}),
+        .b        ('0),
+        .carry_in (deviation_q[49]),
+        .sum      (distance)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -552,12 +654,12 @@ module twrx_loop_engine #(
                 residual_q <= carrier_unwrapped_q - product_q;
             end
             if (at(STEP_WRITE_OLDEST)) begin
-                cycles_q <= residual_q[47:16] + {31'b0, residual_q[15]};
+                cycles_q <= cycles_rounded;
                 sum_q <= running_sum_q + {{8{residual_q[47]}}, residual_q};
                 deviation_q <= {{2{residual_q[47]}}, residual_q} - {running_sum_q[55], running_sum_q[55:7]};
             end
             if (at(STEP_RUNNING_SUM)) begin
-                distance_q <= deviation_q[49] ? 49'(-deviation_q) : 49'(deviation_q);
+                distance_q <= distance;
                 filling_q <= !history_full_q;
             end
             if (at(STEP_SLIP)) begin
@@ -823,6 +925,7 @@ module twrx_loop_engine #(
     twrx_sram_512x64 u_history0 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (g_history[0].remote_enable_q),
         .write        (g_history[0].remote_write_q),
         .address      (g_history[0].remote_address_q),
@@ -835,6 +938,7 @@ module twrx_loop_engine #(
     twrx_sram_512x64 u_history1 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (g_history[1].remote_enable_q),
         .write        (g_history[1].remote_write_q),
         .address      (g_history[1].remote_address_q),
@@ -847,6 +951,7 @@ module twrx_loop_engine #(
     twrx_sram_512x64 u_history2 (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (g_history[2].remote_enable_q),
         .write        (g_history[2].remote_write_q),
         .address      (g_history[2].remote_address_q),

@@ -2,6 +2,7 @@
 module twrx_sram_512x64 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        write,
     input  logic [8:0]  address,
@@ -21,6 +22,7 @@ module twrx_sram_512x64 (
     logic [8:0] bist_address;
     logic       bist_data;
     logic       read_issued;
+    logic       read_clk;
     logic [63:0] macro_data;
 
     // Functional port, held off while BIST owns the macro
@@ -56,10 +58,19 @@ module twrx_sram_512x64 (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A gated clock rather than a load enable, because A_DOUT arrives late in the cycle and has
+    // no time left for a multiplexer
+    twrx_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
-        end else if (read_issued) begin
+        end else begin
             read_data <= macro_data;
         end
     end

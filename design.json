@@ -68,7 +68,8 @@
       "+test=contention",
       "+test=codes",
       "+test=overflow",
-      "+test=timetag"
+      "+test=timetag",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

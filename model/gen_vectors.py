@@ -16,9 +16,12 @@ The lines of <run>_params.hex, the same for every run:
     5  number of pauses
     6  the sample number of each pause, one per line, in order
 
-A pause stops the sample stream before the given sample: the bench stops adc_clk before the
-rising edge that takes I of that sample, performs the next write list of <run>_setup.hex, and
-then carries on with that sample. <run>_setup.hex therefore holds one write list for the start
+A pause stops the sample stream before the given sample: the core has taken every sample
+before it and none after, the bench performs the next write list of <run>_setup.hex, and then
+carries on with that sample. A station enabled in a pause with START_ON_MARK 0 starts with the
+pause's sample. (The die holds the sample before a stopped adc_clk edge in its capture
+registers, so the bench stops the clock one edge after the pause's sample.)
+<run>_setup.hex therefore holds one write list for the start
 and one for each pause, each ended by FFFFFFFFFFF (a pause may have an empty list). Pauses fall
 in the middle of every running station's integration period, with no NCO word pending, so the
 bench may also drain the result buffer there without changing any record.
@@ -216,7 +219,7 @@ class Run:
 # Runs
 
 def track(correlators):
-    """One station tracking closed loop, with a carrier offset to pull in."""
+    """Station 4 tracking closed loop from the start, and station 1 on lane 0 from the second mark."""
     run = Run("track", correlators)
     generator = random.Random(101)
     station = 4
@@ -228,24 +231,41 @@ def track(correlators):
     code = random_code(generator, code_length)
     signal = Signal(code, 5, code_freq, cycles_per_chip * code_freq, 40.0, 0.1)
 
+    # The second station starts at the second mark, half a period after a dump of the first, so
+    # the two services never meet and both keep the n + 6 rule. The pauses fall a quarter period
+    # before the first station's dumps, clear of both.
+    second_station = 1
+    second_length = 173
+    second_code_freq = 0x0400_0000
+    second_cycles = 2
+    second_mark = 49 * period + 64
+    second_code = random_code(generator, second_length)
+    second_signal = Signal(second_code, 31, second_code_freq, second_cycles * second_code_freq,
+                           30.0, -0.3)
+
     run.load_code(station, code)
+    run.load_code(second_station, second_code)
     run.configure(station, signal.carrier_freq - 2_000_000, code_freq, 5, code_length, period,
                   cycles_per_chip)
+    run.configure(second_station, second_signal.carrier_freq + 600_000, second_code_freq,
+                  second_signal.chip_at(second_mark), second_length, period, second_cycles)
     run.write(model.LOOP_GAINS, gains(7, 10, 4, 10))
     run.write(model.SLIP_THRESHOLD, 0x2000)
     run.write(model.CONTROL, control([station], closed=[station]))
     run.latency_station = station
 
-    # drain pauses in mid-period, a second mark between them
+    # drain pauses; the second station is enabled in the first
     total = epochs * period
-    pauses = [48 * period + 64, 96 * period + 64]
-    second_mark = 9000
+    pauses = [48 * period + 96, 96 * period + 96]
     first = 0
     for stop in pauses + [total]:
-        samples = mixture([signal], first, stop - first, 6.0, generator)
+        samples = mixture([signal, second_signal], first, stop - first, 6.0, generator)
         run.feed(samples, {0, second_mark})
         if stop != total:
             run.pause()
+            if len(run.pauses) == 1:
+                run.write(model.CONTROL, control([station, second_station],
+                                                 closed=[station, second_station]))
         first = stop
     return run
 
@@ -278,7 +298,6 @@ def slips(correlators):
         return 0.0
 
     first_track = 138
-    second_track = 132
     restart = first_track * period + 64
     drains = [60 * period + 64, 120 * period + 64]
     first = 0
@@ -288,21 +307,19 @@ def slips(correlators):
         run.pause()
         first = stop
 
-    # disable, then enable again at the next mark with another code start and carrier
+    # Disable, then enable again with another code start and carrier. The second track starts at
+    # once, with no mark, so that its last records carry sample indices above 2^15. Its period of
+    # 1024 keeps its records few, and the gains follow the period.
+    second_track = 17
+    second_period = 1024
     run.write(model.CONTROL, 0)
-    run.configure(station, signal.carrier_freq - 1_000_000, code_freq, signal.chip_at(restart),
-                  code_length, period, cycles_per_chip)
-    run.write(model.CONTROL, control([station], closed=[station]))
-    run.write(model.SECONDS, 0x0_3000)
+    run.configure(station, signal.carrier_freq - 200_000, code_freq, signal.chip_at(restart),
+                  code_length, second_period, cycles_per_chip)
+    run.write(model.LOOP_GAINS, gains(10, 13, 7, 13))
+    run.write(model.CONTROL, control([station], closed=[station], on_mark=False))
 
-    end = restart + second_track * period + 32
-    drains = [restart + 60 * period + 64, restart + 120 * period + 64]
-    for stop in drains + [end]:
-        samples = mixture([signal], first, stop - first, 5.0, generator)
-        run.feed(samples, {restart})
-        if stop != end:
-            run.pause()
-        first = stop
+    end = restart + second_track * second_period + 32
+    run.feed(mixture([signal], first, end - first, 5.0, generator))
     return run
 
 
@@ -339,27 +356,31 @@ def contention(correlators):
     run = Run("contention", correlators)
     generator = random.Random(404)
     periods = [128, 128, 128, 128, 128, 131, 137, 150, 192]
-    lengths = [127, 64, 100, 150, 63, 200, 129, 90, 255]
+    lengths = [127, 65, 101, 151, 63, 201, 129, 91, 255]
     code_freqs = [0x1000_0000, 0x2000_0000, 0x0800_0000, 0x3000_0000, 0x1000_0000,
                   0x0C00_0000, 0x4000_0000, 0x1800_0000, 0x2800_0000]
+    amplitudes = {0: 60.0, 4: 25.0, 8: 40.0}
+    length = 1000
     signals = []
     for station in range(model.STATIONS):
         code = random_code(generator, lengths[station])
-        start = generator.randrange(lengths[station])
+
+        # every code wraps in the first half of the run
+        chips = (length * code_freqs[station]) >> 32
+        start = lengths[station] - 1 - generator.randrange(max(1, chips // 2))
         carrier_freq = generator.randrange(-0x0400_0000, 0x0400_0000)
         run.load_code(station, code)
         run.configure(station, carrier_freq, code_freqs[station], start, lengths[station],
-                      periods[station], 7 * station)
-        if station in (0, 4, 8):
-            amplitude = 30.0 if station != 4 else 20.0
+                      periods[station], 7 * station + 3)
+        if station in amplitudes:
             signals.append(Signal(code, start, code_freqs[station], carrier_freq + 300_000,
-                                  amplitude, 0.07 * station))
+                                  amplitudes[station], 0.07 * station))
     run.write(model.LOOP_GAINS, gains(6, 9, 3, 8))
     run.write(model.SLIP_THRESHOLD, 0x0001_0000)
     run.write(model.CONTROL, control(range(model.STATIONS)))
     run.write(model.SECONDS, 0x0_7FFF)
 
-    run.feed(mixture(signals, 0, 1000, 8.0, generator), {0, 500})
+    run.feed(mixture(signals, 0, length, 8.0, generator), {0, 500})
     return run
 
 
@@ -369,28 +390,38 @@ def codes(correlators):
     generator = random.Random(505)
     period = 256
     settings = {
-        0: (200, 60, 0x4000_0000),
-        1: (200, 60, 0x4000_0000),
-        2: (150, 140, 0x6000_0000),
+        0: (199, 60, 0x4000_0000),
+        1: (199, 60, 0x4000_0000),
+        2: (151, 140, 0x6000_0000),
         3: (77, 70, 0x5555_5555),
-        4: (77, 70, 0x5555_5555),
+        4: (79, 70, 0x5555_5555),
         5: (77, 70, 0x5555_5555),
-        8: (1000, 990, 0x7000_0000),
+        8: (999, 990, 0x7000_0000),
+    }
+
+    # The signals of stations 0 and 1 are strong and turn by 0.17 and 0.08 cycles an epoch, so
+    # that their prompts reach the CORDIC large and at many angles.
+    signal_settings = {
+        0: (70.0, 2_900_000),
+        1: (55.0, -1_300_000),
+        3: (20.0, -700_000),
+        8: (12.0, 150_000),
     }
     signals = []
     for station, (length, start, code_freq) in settings.items():
         code = random_code(generator, length)
         carrier_freq = generator.randrange(-0x0200_0000, 0x0200_0000)
         run.load_code(station, code)
-        run.configure(station, carrier_freq, code_freq, start, length, period, station)
-        if station in (0, 1, 3, 8):
-            signals.append(Signal(code, start, code_freq, carrier_freq + 150_000, 24.0,
+        run.configure(station, carrier_freq, code_freq, start, length, period, 2 * station + 1)
+        if station in signal_settings:
+            amplitude, offset = signal_settings[station]
+            signals.append(Signal(code, start, code_freq, carrier_freq + offset, amplitude,
                                   0.11 * station))
     run.write(model.SLIP_THRESHOLD, 0x0000_4000)
     run.write(model.CONTROL, control(settings))
     run.write(model.SECONDS, 0x0_0003)
 
-    run.feed(mixture(signals, 0, 8 * period, 10.0, generator), {0, 1100})
+    run.feed(mixture(signals, 0, 8 * period, 8.0, generator), {0, 1100})
     return run
 
 

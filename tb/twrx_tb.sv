@@ -107,12 +107,20 @@ module twrx_tb;
   real adc_period_ns = 25.0;
   int error_count = 0;
   bit clk_enable = 1'b1;
+  bit clk_parked = 1'b0;
   bit clk_slow = 1'b0;
+  bit clk_shift = 1'b0;
 
   // While no sample flows, the core may run on a slow clock, which makes long ring sequences cheap to simulate.
-  // The handshake then needs a longer gap between frames.
+  // The handshake then needs a longer gap between frames. The core clock also stops for most of each frame
+  // then, from PARK_BIT on, since the core has nothing to do while the ring shifts; the edges before it let
+  // the previous handshake return to zero.
   localparam real SLOW_PERIOD_NS = 97.0;
   localparam int SLOW_GAP = 14;
+  localparam int PARK_BIT = 47;
+
+  // The tester's scan shift clock
+  localparam real SHIFT_PERIOD_NS = 50.0;
 
   // The half period is cut to the picosecond, so that the ADC clock is exactly three core clocks and the
   // FIFO does not creep full over a long run
@@ -145,8 +153,8 @@ module twrx_tb;
     period_ns = read_period();
     adc_period_ns = 3.0 * period_ns;
     forever begin
-      #((clk_slow ? SLOW_PERIOD_NS : period_ns) / 2.0);
-      clk = clk_enable ? ~clk : 1'b0;
+      #((clk_shift ? SHIFT_PERIOD_NS : clk_slow ? SLOW_PERIOD_NS : period_ns) / 2.0);
+      clk = clk_enable && !clk_parked ? ~clk : 1'b0;
     end
   end
 
@@ -163,7 +171,7 @@ module twrx_tb;
   real wander_limit_ns = 0.0;
   int fast_edges = 0;
 
-  // The ADC clock stops before the rising edge of a file position in adc_stops, or while adc_hold is set
+  // The ADC clock stops before the rising edge of a source position in adc_stops, or while adc_hold is set
   longint adc_stops [$];
   bit adc_hold = 1'b0;
   bit adc_stopped = 1'b0;
@@ -174,6 +182,10 @@ module twrx_tb;
   longint file_base = 0;
   longint own_base = 0;
   int own_mark_spacing = 4096;
+
+  function automatic longint source_base();
+    return source_mode == SOURCE_OWN ? own_base : file_base;
+  endfunction
 
   function automatic logic [16:0] source_sample(input longint sample_edge);
     longint position;
@@ -207,7 +219,7 @@ module twrx_tb;
     adc_period_ns = 3.0 * period_ns;
     #(0.3 * period_ns + 1.0);
     forever begin
-      if (adc_stops.size() > 0 && source_mode == SOURCE_FILE && adc_edges + 1 - file_base >= adc_stops[0]) begin
+      if (adc_stops.size() > 0 && source_mode != SOURCE_IDLE && adc_edges + 1 - source_base() >= adc_stops[0]) begin
         void'(adc_stops.pop_front());
         adc_hold = 1'b1;
       end
@@ -363,13 +375,15 @@ module twrx_tb;
         #20.0;
         ring_frame = 1'b1;
         ring_sdi = request[bit_index];
-        #70.0;
+        if (clk_slow && bit_index == PARK_BIT) clk_parked = 1'b1;
+        #30.0;
         answer[bit_index] = ring_sdo;
         @(posedge ring_clk);
       end
       #20.0;
       ring_frame = 1'b0;
       ring_sdi = 1'b0;
+      clk_parked = 1'b0;
       frame_last_edge = ring_edges;
 
       check_answer(answer);
@@ -452,7 +466,9 @@ module twrx_tb;
     if (irq_low_expected && ring_irq !== 1'b0) error("ring_irq high while no result word can wait");
   end
 
-  // BIST outputs on scan_out while bist_en is high
+  // BIST outputs on scan_out while bist_en is high, and the time from the rise of bist_en to done
+  localparam int BIST_CYCLES = 5151;
+  localparam int BIST_TOLERANCE = 10;
   int bist_pin_cycles = 0;
   bit bist_pin_done_seen = 1'b0;
   int bist_pin_done_cycle = 0;
@@ -622,11 +638,13 @@ module twrx_tb;
   endtask
 
   // Samples of the file from the fifth ADC edge on, so that the first mark can still be announced on pps; the
-  // ADC clock stops at each pause and at stop (-1 for never)
+  // ADC clock stops at each pause and at stop (-1 for never). A pause's stop comes one edge after its sample,
+  // because the sample before a stopped edge waits in the capture registers: the core has then taken exactly
+  // the samples before the pause, and a station enabled in it starts with the pause's sample.
   task automatic start_file_samples(input longint stop);
     adc_stops.delete();
     for (int pause = 0; pause < pause_count; pause++) begin
-      if (stop < 0 || pause_position[pause] < stop) adc_stops.push_back(pause_position[pause]);
+      if (stop < 0 || pause_position[pause] + 1 < stop) adc_stops.push_back(pause_position[pause] + 1);
     end
     if (stop >= 0) adc_stops.push_back(stop);
     file_base = adc_edges + 5;
@@ -660,6 +678,7 @@ module twrx_tb;
   longint compare_limit = -1;
   int matched_first [0:8];
   int matched_last [0:8];
+  int matched_station [0:8];
 
   function automatic logic [63:0] expected_word(input int record, input int word);
     return record_lines[4 * record + word];
@@ -691,6 +710,7 @@ module twrx_tb;
       station_next[station] = 0;
       matched_first[station] = -1;
       matched_last[station] = -1;
+      matched_station[station] = 0;
     end
     compare_limit = -1;
     matched_count = 0;
@@ -763,6 +783,7 @@ module twrx_tb;
       end
     end
     matched_count++;
+    matched_station[station]++;
     if (matched_first[station] < 0) matched_first[station] = station_records[station][found];
     matched_last[station] = station_records[station][found];
   endtask
@@ -779,6 +800,9 @@ module twrx_tb;
     made = read_count + skipped_count + int'(waiting) / 4 + int'(dropped);
     $display("records: %0d read, %0d matched, %0d skipped, %0d waiting, %0d dropped, %0d past the list, %0d not compared; %0d expected",
              read_count, matched_count, skipped_count, waiting / 4, dropped, beyond_count, unchecked_count, expected);
+    $display("records matched by station: %0d %0d %0d %0d %0d %0d %0d %0d %0d", matched_station[0], matched_station[1],
+             matched_station[2], matched_station[3], matched_station[4], matched_station[5], matched_station[6],
+             matched_station[7], matched_station[8]);
     if (made != expected) error($sformatf("the die made %0d records, the model %0d", made, expected));
     if (missed_count > skipped_count + int'(dropped)) error($sformatf("%0d records passed over, but only %0d skipped or dropped",
                                                                          missed_count, skipped_count + dropped));
@@ -983,6 +1007,7 @@ module twrx_tb;
     own_base = adc_edges + 5;
     source_mode = SOURCE_OWN;
     adc_hold = 1'b0;
+    wait (!adc_stopped);
   endtask
 
   // Time of a coming ADC rising edge, without wander
@@ -1072,11 +1097,32 @@ module twrx_tb;
     if (value[TIME_VALID] !== expected) error($sformatf("STATUS.TIME_VALID is %0d, expected %0d", value[TIME_VALID], expected));
   endtask
 
+  // Closed loops: station 4 from the first mark, and station 1 of lane 0 from the second, just after the
+  // first pause. That pause passes over the records waiting, and the second reads the oldest, from both
+  // stations.
   task automatic run_track();
     logic [31:0] value;
+    int count;
     load_vectors("track");
     setup_pass();
-    run_pass(12);
+    reset_checker();
+    start_file_samples(file_length() + 1);
+    for (int pause = 0; pause <= pause_count; pause++) begin
+      read_while_running(12, -1);
+      wait (adc_stopped);
+      if (pause < pause_count) begin
+        slow_clock(1'b1);
+        wait_engine_idle();
+        ring_read(RESULT_WAITING, value);
+        if (pause == 0) skip_records(value / 4);
+        else read_records(12, count);
+        apply_list(pause + 1);
+        slow_clock(1'b0);
+        adc_hold = 1'b0;
+        wait (!adc_stopped);
+      end
+    end
+    finish_pass(read_count, expected_count);
     check_status_clean(ERROR_FLAGS);
     check_latency(value);
     $display("FIGURE loop_latency_cycles %0d", value);
@@ -1144,7 +1190,9 @@ module twrx_tb;
     ring_flush();
     for (int cycle = 0; cycle < 12000 && !bist_pin_done_seen; cycle++) @(posedge clk);
     if (!bist_pin_done_seen) error("scan_out[0] never showed BIST done");
-    else if (bist_pin_done_cycle < 4000 || bist_pin_done_cycle > 8000) error($sformatf("BIST took %0d cycles", bist_pin_done_cycle));
+    else if (bist_pin_done_cycle < BIST_CYCLES - BIST_TOLERANCE || bist_pin_done_cycle > BIST_CYCLES + BIST_TOLERANCE) begin
+      error($sformatf("BIST took %0d cycles from the pin, not %0d", bist_pin_done_cycle, BIST_CYCLES));
+    end
     ring_check(BIST, 32'h2);
     ring_check(CONTROL, 32'h0);
     ring_check(CODE_ADDRESS, 32'h0);
@@ -1467,7 +1515,7 @@ module twrx_tb;
     if (value[CONFIG_REFUSED] !== 1'b1) error("CONFIG_REFUSED not set by a write to a running station");
     ring_write(STATUS, 32'h4);
 
-    // Code writes: to a running context's words and past word 479 dropped, elsewhere done
+    // Code writes: to a running context's words, past word 479 and to lane 3 dropped, elsewhere done
     ring_write(CODE_ADDRESS, 32'h0000_02C8);
     ring_write(CODE_DATA_LOW, 32'h1);
     ring_write_expect(CODE_DATA_HIGH, 32'h1, ALLOW_REFUSED);
@@ -1484,6 +1532,12 @@ module twrx_tb;
     ring_check(CODE_ADDRESS, 32'h0000_0265);
     ring_read(STATUS, value);
     if (value[CODE_WRITE_DROPPED] !== 1'b1) error("CODE_WRITE_DROPPED not set by a write past word 479");
+    ring_write(STATUS, 32'h2);
+    ring_write(CODE_ADDRESS, 32'h0000_0605);
+    ring_write_expect(CODE_DATA_HIGH, 32'h1, ALLOW_REFUSED);
+    ring_check(CODE_ADDRESS, 32'h0000_0606);
+    ring_read(STATUS, value);
+    if (value[CODE_WRITE_DROPPED] !== 1'b1) error("CODE_WRITE_DROPPED not set by a write to lane 3");
     ring_write(STATUS, 32'h2);
     ring_write(CONTROL, 32'h0);
     ring_check(STATUS, 32'h18);
@@ -1540,51 +1594,99 @@ module twrx_tb;
     ring_flush();
   endtask
 
-  // Slip history: the first track's records through its filling and its steps, then the first records after
-  // it is enabled again over the old residuals. The pauses let the bench pass over the records in between.
+  // Slip history: the first track's records through its filling and its steps, then every record after it
+  // is enabled again over the old residuals, the last ones with sample indices past 2^15 within the first
+  // second. The pauses let the bench pass over the records in between.
   task automatic run_slips();
     logic [31:0] value;
-    longint stop;
     int count;
     load_vectors("slips");
     setup_pass();
     reset_checker();
-    stop = pause_count >= 3 ? pause_position[2] + 300 : file_length() + 1;
-    start_file_samples(stop);
-    for (int pause = 0; pause < 3 && pause < pause_count; pause++) begin
+    start_file_samples(file_length() + 1);
+    for (int pause = 0; pause < pause_count; pause++) begin
       wait (adc_stopped);
       slow_clock(1'b1);
       wait_engine_idle();
       ring_read(RESULT_WAITING, value);
-      if (pause == 0) skip_records(value / 4);
-      if (pause == 1) begin
-        skip_records(value / 4 - 4);
-        read_records(4, count);
-      end
-      if (pause == 2) read_records(value / 4, count);
+      case (pause)
+        0: skip_records(value / 4);
+        1: begin
+          skip_records(value / 4 - 4);
+          read_records(4, count);
+        end
+        default: read_records(value / 4, count);
+      endcase
       apply_list(pause + 1);
       slow_clock(1'b0);
       adc_hold = 1'b0;
       wait (!adc_stopped);
     end
     wait (adc_stopped);
-    finish_pass(read_count + 8, expected_before(stop - 1));
+    finish_pass(expected_count, expected_count);
     check_status_clean(ERROR_FLAGS);
     check_latency(value);
   endtask
 
+  // Every record of nine open-loop stations, whose LATENCY stays 0 without NCO words; then the same
+  // stations with their loops closed under contention
   task automatic run_contention();
-    logic [31:0] value;
     load_vectors("contention");
     setup_pass();
-    run_pass(12);
+    run_pass(expected_count);
     check_status_clean(ERROR_FLAGS);
+    for (int station = 0; station < 9; station++) ring_check(LATENCY + 12'(16 * station), 32'h0);
+    closed_loop_latency();
+  endtask
+
+  // Station 1 dumps alone on period 128 and the other eight on period 256, so at sample 255 all nine
+  // dump together and round-robin, starting after station 1, serves it near the end. The ADC clock stops
+  // after each dump has had its NCO word and before the next, so LATENCY holds still while it is read.
+  localparam int UNCONTENDED_LATENCY = 15;
+  localparam int CONTENDED_LATENCY = 150;
+
+  task automatic closed_loop_latency();
+    logic [31:0] value;
+    int largest;
+    slow_clock(1'b1);
+    ring_write(CONTROL, 32'h0);
+    wait_engine_idle();
+    for (int station = 0; station < 9; station++) ring_write(PERIOD + 12'(16 * station), station == 1 ? 32'd128 : 32'd256);
+    ring_write(CONTROL, 32'h81FF_01FF);
+    slow_clock(1'b0);
+    source_mode = SOURCE_IDLE;
+    own_mark_spacing = 4096;
+    adc_stops.delete();
+    adc_stops.push_back(192);
+    adc_stops.push_back(382);
+    start_own_samples();
+    wait (adc_stopped);
+
+    // Station 1 alone
+    ring_read(LATENCY + 12'(16 * 1), value);
+    $display("station 1 loop latency %0d cycles alone", value);
+    if (value == 0 || value > UNCONTENDED_LATENCY) error($sformatf("LATENCY of station 1 alone is %0d cycles", value));
+    adc_hold = 1'b0;
+    wait (!adc_stopped);
+    wait (adc_stopped);
+
+    // All nine together
+    slow_clock(1'b1);
+    wait_engine_idle();
+    largest = 0;
     for (int station = 0; station < 9; station++) begin
-      if (setup_control[station]) begin
-        ring_read(LATENCY + 12'(16 * station), value);
-        $display("station %0d loop latency %0d cycles", station, value);
+      ring_read(LATENCY + 12'(16 * station), value);
+      $display("station %0d loop latency %0d cycles", station, value);
+      if (value == 0 || value > 255) error($sformatf("LATENCY of station %0d is %0d cycles", station, value));
+      if (station == 1 && value < CONTENDED_LATENCY) begin
+        error($sformatf("LATENCY of station 1, served near the end, is %0d cycles", value));
       end
+      if (value > largest) largest = value;
     end
+    if (largest < CONTENDED_LATENCY) error($sformatf("largest LATENCY with nine stations contending is %0d cycles", largest));
+    ring_write(CONTROL, 32'h0);
+    source_mode = SOURCE_IDLE;
+    slow_clock(1'b0);
   endtask
 
   // Code SRAM: host code writes to an idle context while the lane's other contexts read, then a write to a
@@ -1622,7 +1724,7 @@ module twrx_tb;
     end
     read_while_running(12, -1);
     wait (adc_stopped);
-    finish_pass(12, expected_count);
+    finish_pass(expected_count, expected_count);
     check_status_clean(ERROR_FLAGS);
   endtask
 
@@ -1756,6 +1858,79 @@ module twrx_tb;
     stop_adc();
   endtask
 
+  // Scan shift
+  //
+  // Every chain carries its own pseudo-random sequence. The bench finds each chain's delay from the last
+  // bits seen, then checks every bit that has come through. Before stitching, each chain has length 0.
+  localparam int CHAIN_LIMIT = 5000;
+  localparam int SCAN_WINDOW = 200;
+  localparam int SHIFT_CYCLES = CHAIN_LIMIT + SCAN_WINDOW;
+
+  function automatic logic [31:0] scan_step(input logic [31:0] state);
+    return state[0] ? (state >> 1) ^ 32'hA300_0001 : state >> 1;
+  endfunction
+
+  task automatic run_scan();
+    logic [SHIFT_CYCLES-1:0] sent [4];
+    logic [SHIFT_CYCLES-1:0] seen [4];
+    logic [31:0] state [4];
+    int delay [4];
+    int shortest;
+    int longest;
+    irq_low_expected = 1'b0;
+    stop_adc();
+    state = '{32'h1357_9BDF, 32'h2468_ACE0, 32'hDEAD_BEEF, 32'h0F1E_2D3C};
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    bist_en = 1'b0;
+    clk_shift = 1'b1;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < 4; chain++) begin
+        state[chain] = scan_step(state[chain]);
+        scan_in[chain] = state[chain][0];
+        sent[chain][cycle] = state[chain][0];
+      end
+      #1.0;
+      for (int chain = 0; chain < 4; chain++) seen[chain][cycle] = scan_out[chain];
+    end
+    @(negedge clk);
+    scan_in = 4'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    clk_shift = 1'b0;
+
+    // Delay of each chain, then every bit after it
+    for (int chain = 0; chain < 4; chain++) begin
+      delay[chain] = -1;
+      for (int length = 0; length <= CHAIN_LIMIT && delay[chain] < 0; length++) begin
+        if (seen[chain][SHIFT_CYCLES-1 -: SCAN_WINDOW] === sent[chain][SHIFT_CYCLES-1-length -: SCAN_WINDOW]) delay[chain] = length;
+      end
+      if (delay[chain] < 0) begin
+        error($sformatf("scan_out[%0d] does not show scan_in[%0d] within %0d cycles", chain, chain, CHAIN_LIMIT));
+      end else begin
+        $display("scan chain %0d: %0d cycles", chain, delay[chain]);
+        for (int cycle = delay[chain]; cycle < SHIFT_CYCLES; cycle++) begin
+          if (seen[chain][cycle] !== sent[chain][cycle - delay[chain]]) begin
+            error($sformatf("scan_out[%0d] at shift cycle %0d is %b, not scan_in[%0d] of %0d cycles before", chain, cycle,
+                            seen[chain][cycle], chain, delay[chain]));
+            break;
+          end
+        end
+      end
+    end
+    shortest = delay[0];
+    longest = delay[0];
+    for (int chain = 1; chain < 4; chain++) begin
+      if (delay[chain] < shortest) shortest = delay[chain];
+      if (delay[chain] > longest) longest = delay[chain];
+    end
+    if (shortest >= 0 && longest - shortest > 1) error($sformatf("scan chains of %0d to %0d cycles differ by more than one", shortest, longest));
+
+    // Shifting leaves every register at random, so the die starts again from rst_n
+    die_reset(1'b1);
+  endtask
+
   task automatic read_records_until(input int records);
     int count;
     for (int tries = 0; tries < 100 && read_count < records; tries++) begin
@@ -1794,6 +1969,7 @@ module twrx_tb;
       "codes": run_codes();
       "overflow": run_overflow();
       "timetag": run_timetag();
+      "scan": run_scan();
       default: error($sformatf("no run named %s", test_name));
     endcase
     ring_flush();

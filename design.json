@@ -9,6 +9,7 @@
     "rtl/twrx_chip.sv",
     "rtl/twrx_clock_gate.sv",
     "rtl/twrx_clock_mux.sv",
+    "rtl/twrx_context_select.sv",
     "rtl/twrx_cordic.sv",
     "rtl/twrx_core.sv",
     "rtl/twrx_correlator.sv",

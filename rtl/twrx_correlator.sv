@@ -1,9 +1,10 @@
 // One correlator tap of a lane: accumulators and dump registers of its three contexts
 module twrx_correlator (
+    input  logic              clk,
     input  logic              rst_n,
     input  logic [2:0]        accumulate_clk,
     input  logic [2:0]        dump_clk,
-    input  logic [2:0]        select,
+    input  logic [1:0]        slot_phase,
     input  logic              restart,
     input  logic              negate,
     input  logic signed [6:0] mixed_i,
@@ -11,6 +12,7 @@ module twrx_correlator (
     output logic [143:0]      dump_values
 );
 
+    logic [2:0]  select;
     logic [23:0] masked_i [3];
     logic [23:0] masked_q [3];
     logic [23:0] current_i;
@@ -20,7 +22,14 @@ module twrx_correlator (
     logic [23:0] sum_i;
     logic [23:0] sum_q;
 
-    // Context in the correlate stage
+    // Context in the correlate stage, from the tap's own copy of the select
+    twrx_context_select #(.OFFSET(2)) u_select (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select)
+    );
+
     assign current_i = masked_i[0] | masked_i[1] | masked_i[2];
     assign current_q = masked_q[0] | masked_q[1] | masked_q[2];
 

@@ -90,24 +90,74 @@ module twrx_lane #(
         end
     end
 
-    // Contexts in each stage, decoded before the register because each select drives hundreds of
-    // multiplexer inputs
+    // Contexts in each stage, decoded before the register. Each select drives hundreds of multiplexer
+    // inputs, so every wide group of consumers has its own copy in a module of its own, which synthesis
+    // does not merge.
     logic [2:0] select_nco;
+    logic [2:0] select_nco_carrier;
+    logic [2:0] select_nco_code;
     logic [2:0] select_mix;
+    logic [2:0] select_mix_current;
+    logic [2:0] select_mix_next;
     logic [2:0] select_correlate;
+    logic [2:0] select_correlate_table;
     logic [8:0] code_base;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            select_nco <= '0;
-            select_mix <= '0;
-            select_correlate <= '0;
-        end else begin
-            select_nco <= {slot_phase == 2'd2, slot_phase == 2'd1, slot_phase == 2'd0};
-            select_mix <= {slot_phase == 2'd0, slot_phase == 2'd2, slot_phase == 2'd1};
-            select_correlate <= {slot_phase == 2'd1, slot_phase == 2'd0, slot_phase == 2'd2};
-        end
-    end
+    twrx_context_select #(.OFFSET(0)) u_select_nco (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_nco)
+    );
+
+    twrx_context_select #(.OFFSET(0)) u_select_nco_carrier (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_nco_carrier)
+    );
+
+    twrx_context_select #(.OFFSET(0)) u_select_nco_code (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_nco_code)
+    );
+
+    twrx_context_select #(.OFFSET(1)) u_select_mix (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_mix)
+    );
+
+    twrx_context_select #(.OFFSET(1)) u_select_mix_current (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_mix_current)
+    );
+
+    twrx_context_select #(.OFFSET(1)) u_select_mix_next (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_mix_next)
+    );
+
+    twrx_context_select #(.OFFSET(2)) u_select_correlate (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_correlate)
+    );
+
+    twrx_context_select #(.OFFSET(2)) u_select_correlate_table (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_correlate_table)
+    );
 
     assign code_base = (select_mix[1] ? 9'd160 : 9'd0) | (select_mix[2] ? 9'd320 : 9'd0);
 
@@ -191,13 +241,13 @@ module twrx_lane #(
         last_chip_n = '0;
         period_last_n = '0;
         for (int c = 0; c < 3; c++) begin
-            theta_low_n |= theta_low[c] & {24{select_nco[c]}};
-            carrier_freq_n |= carrier_freq[c] & {32{select_nco[c]}};
-            chip_n |= chip[c] & {14{select_nco[c]}};
-            count_n |= sample_count[c] & {18{select_nco[c]}};
-            code_start_n |= code_start_q[c] & {14{select_nco[c]}};
-            last_chip_n |= last_chip_q[c] & {14{select_nco[c]}};
-            period_last_n |= period_last_q[c] & {18{select_nco[c]}};
+            theta_low_n |= theta_low[c] & {24{select_nco_carrier[c]}};
+            carrier_freq_n |= carrier_freq[c] & {32{select_nco_carrier[c]}};
+            chip_n |= chip[c] & {14{select_nco_code[c]}};
+            count_n |= sample_count[c] & {18{select_nco_code[c]}};
+            code_start_n |= code_start_q[c] & {14{select_nco_code[c]}};
+            last_chip_n |= last_chip_q[c] & {14{select_nco_code[c]}};
+            period_last_n |= period_last_q[c] & {18{select_nco_code[c]}};
         end
     end
 
@@ -211,8 +261,8 @@ module twrx_lane #(
         code_phase_table = '0;
         code_freq_table = '0;
         for (int c = 0; c < 3; c++) begin
-            code_phase_table |= code_phase[c] & {32{select_correlate[c]}};
-            code_freq_table |= code_freq[c] & {32{select_correlate[c]}};
+            code_phase_table |= code_phase[c] & {32{select_correlate_table[c]}};
+            code_freq_table |= code_freq[c] & {32{select_correlate_table[c]}};
         end
     end
 
@@ -456,8 +506,8 @@ module twrx_lane #(
         last_chip_m = '0;
         for (int c = 0; c < 3; c++) begin
             window_m |= window[c] & {TAPS{select_mix[c]}};
-            current_word_m |= current_word[c] & {64{select_mix[c]}};
-            next_word_m |= next_word[c] & {64{select_mix[c]}};
+            current_word_m |= current_word[c] & {64{select_mix_current[c]}};
+            next_word_m |= next_word[c] & {64{select_mix_next[c]}};
             current_index_m |= current_index[c] & {8{select_mix[c]}};
             next_index_m |= next_index[c] & {8{select_mix[c]}};
             last_chip_m |= last_chip_q[c] & {14{select_mix[c]}};
@@ -899,7 +949,8 @@ module twrx_lane #(
             .rst_n          (rst_n),
             .accumulate_clk (accumulate_clk),
             .dump_clk       (dump_clk),
-            .select         (select_correlate),
+            .clk            (clk),
+            .slot_phase     (slot_phase),
             .restart        (c_restart),
             .negate         (c_window[k]),
             .mixed_i        (c_mixed_i),

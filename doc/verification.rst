@@ -25,7 +25,7 @@ What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 * Cycle timing. The model has no FIFO, no slot phase and no wander. The engine is taken to serve every dump before the next one of the same station, which holds for legal settings, so ``OVERRUN`` is always 0. The order in which the engine serves stations that dump on the same sample is not modelled, and the record file lists them by station number. The bench matches records by station and time tag, so this order does not matter.
-* Closed loops under contention. The *n* + 6 rule holds only without contention, so the vectors close the loop of at most one station.
+* Closed loops under contention. The *n* + 6 rule holds only without contention, so the vectors close the loops only of stations whose services never meet.
 * The exact ``LATENCY`` count. It depends on where the lane loads its dump registers in its pipeline, so the vectors give only the specification's bound of 15 cycles.
 * The result buffer's occupancy, ``RESULT_DROPPED`` and ``ring_irq``. The model lists every record that the samples produce, whether or not the host reads it in time.
 * The register ring, BIST, the soft resets, the FIFO overflow and the gap flag. Runs that reset the die use a repeating input instead (below).
@@ -47,9 +47,9 @@ Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is mar
      - what it shows
    * - ``track``
      - 17,920
-     - 140
-     - 4, closed loop
-     - pull-in from a carrier offset, period 128, 140 epochs so the slip history fills, a second mark, a code of 201 chips that wraps
+     - 230
+     - 1 and 4, closed loop
+     - pull-in from a carrier offset, period 128, 140 epochs so the slip history fills, a second mark, a code of 201 chips that wraps; station 1 on lane 0 starts at the second mark, with its dumps half a period from station 4's so that their services never meet
    * - ``virus``
      - 896
      - 63
@@ -59,17 +59,17 @@ Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is mar
      - 1,000
      - 60
      - all nine, open loop
-     - five stations on period 128, four on 131, 137, 150 and 192, a second mark
+     - five stations on period 128, four on 131, 137, 150 and 192, a second mark, odd code lengths that wrap in the first half, nonzero ``CYCLES_PER_CHIP`` and varied amplitudes
    * - ``slips``
-     - 34,656
-     - 270
+     - 35,168
+     - 155
      - 7, closed loop
-     - a carrier phase step of 1/8 cycle after epoch 130, then disable and enable again with another code start and residual, and 132 more epochs
+     - a carrier phase step of 1/8 cycle after epoch 130, then disable and enable again at once (``START_ON_MARK`` 0) with another code start and residual, on period 1,024, with records past sample index 32,768
    * - ``codes``
      - 2,048
      - 56
      - 0 to 5 and 8, open loop
-     - two contexts of lane 0 and three of lane 1 enabled by one write at equal code phase with different codes, code lengths of 77, 150, 200 and 1,000 chips, starts just before a wrap
+     - two contexts of lane 0 and three of lane 1 enabled by one write at equal code phase with different codes, odd code lengths (77, 79, 151, 199 and 999 chips) with starts just before a wrap, nonzero ``CYCLES_PER_CHIP``, and strong turning signals on stations 0 and 1 so that the discriminator sees many angles
    * - ``resets``
      - 2,048, 3 passes
      - 36
@@ -88,7 +88,7 @@ Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is mar
 
 In a run marked with passes, the samples file is one period of a repeating input with a mark on its first line. A station enabled by the setup list starts at the next mark, so after any reset the bench can write the setup list again and expect the records to repeat the list from its beginning, with the same second counts.
 
-Two runs need the sample stream to stop. A pause stops ``adc_clk`` before the rising edge that takes the I of a given sample, and the bench performs the next write list of the setup file before it goes on. Every pause falls in the middle of each running station's period, with no NCO word pending, so a pause changes no record. ``slips`` disables and enables its station in a pause, and ``track`` and ``slips`` place further pauses where the bench can drain the result buffer. The ring reads a record in eight frames of at least 68 ring cycles, about 54 us, while a station at the shortest period makes one every 3.2 us. Without the pauses, most records of a long run are dropped.
+Two runs need the sample stream to stop. A pause stops ``adc_clk`` one edge after the rising edge that takes the I of a given sample (the die then holds that sample in its capture registers, and a station enabled in the pause with ``START_ON_MARK`` 0 starts with it), and the bench performs the next write list of the setup file before it goes on. Every pause falls in the middle of each running station's period, with no NCO word pending, so a pause changes no record. ``slips`` disables and enables its station in a pause, and ``track`` and ``slips`` place further pauses where the bench can drain the result buffer. The ring reads a record in eight frames of at least 68 ring cycles, about 54 us, while a station at the shortest period makes one every 3.2 us. Without the pauses, most records of a long run are dropped.
 
 Readings chosen where the documents are silent
 ----------------------------------------------
@@ -112,7 +112,7 @@ Testbench
 
 ``tb/twrx_tb.sv`` drives the die's ports only: ``clk`` at the period that sign-off gives (``+period_ns``), ``adc_clk`` at exactly three core periods (the core half period is cut to the picosecond so the ratio stays exact), ``ring_clk`` at 100 ns, the ADC samples and ``pps`` from the vector files, and the register ring through tasks that check every answer's status. Each record read over the ring is matched to the model's record with the same station, second and sample index, and all four words must be equal. Within one station no record may be passed over unless it was counted as skipped or dropped, and at the end of a pass the records read, skipped, waiting and dropped must add up to the model's. ``ring_irq`` and ``scan_out`` are checked in every cycle where the interface defines them. No output is judged before reset has acted, since gate-level runs start from random state.
 
-Simulating a 55,000-cell die at about 35,000 core cycles a second, the bench cannot read every record over a ring that takes 54 us a record. Each run therefore reads a subset of the records bit for bit and counts the rest. While no sample flows (setup and drain phases), the bench slows ``clk`` to 97 ns to save simulated time; every phase in which samples flow runs at the sign-off period.
+Simulating the die at about 35,000 core cycles a second, the bench cannot read every record of a long run over a ring that takes 54 us a record. ``codes`` and ``contention`` compare every record; the other runs read a part of their records bit for bit and count the rest. While no sample flows (setup and drain phases), the bench slows or stops ``clk`` between ring edges to save simulated time; every phase in which samples flow runs at the sign-off period.
 
 .. list-table::
    :header-rows: 1
@@ -120,23 +120,25 @@ Simulating a 55,000-cell die at about 35,000 core cycles a second, the bench can
    * - run
      - what it checks
    * - ``track``
-     - one station in closed loop, uncontended, against the model; reads ``LATENCY`` and prints ``FIGURE loop_latency_cycles``
+     - two stations in closed loop (lanes 0 and 1) whose services never meet, against the model; reads ``LATENCY`` and prints ``FIGURE loop_latency_cycles``
    * - ``virus``
      - the power-virus workload: nine stations, full-scale input with every bit toggling, period 128, the largest code rate, the result buffer read continuously; prints ``FIGURE sample_rate_msps`` from the records' sample indices against the ADC time, and the window of the toggling input for the power check
    * - ``bist``
-     - BIST from ``bist_en`` with ``scan_out`` done and fail; a ring start refused while a station runs and accepted when all are disabled and the engine is idle; SRAM accesses refused during BIST; the buffer empty after; records equal to those before BIST once the codes are loaded again
+     - BIST from ``bist_en`` with ``scan_out`` done and fail, and its duration of 5,151 cycles within ten; a ring start refused while a station runs and accepted when all are disabled and the engine is idle; SRAM accesses refused during BIST; the buffer empty after; records equal to those before BIST once the codes are loaded again
    * - ``resets``
      - ``rst_n``, the core soft reset and the sample soft reset, each alone in mid-traffic with the FIFO pointers near their wrap, an access in the first ring cycle after each release, and records equal to the model's from the next marked sample
    * - ``ring``
-     - every register's reset value and access, refused, busy and not-ready answers, gaps of four, three and one ring cycles
+     - every register's reset value and access, refused, busy and not-ready answers, a code write to lane 3 refused, gaps of four, three and one ring cycles
    * - ``slips``
      - the slip history across its fill of 128 epochs, a carrier phase step, and a disable and re-enable over another track's residuals
    * - ``contention``
-     - nine stations in open loop, equal and staggered periods
+     - nine stations in open loop, equal and staggered periods, every record compared; then all nine loops closed, with ``LATENCY`` read after a lone dump (1 to 15) and after nine dumps together (the last served at least 150)
    * - ``codes``
      - contexts of one lane enabled by one write at equal code phase, codes that cross words and wrap at lengths that are not multiples of 64, code writes to running contexts refused
    * - ``overflow``
      - result buffer overflow (``RESULT_DROPPED``, ``RESULT_WAITING`` at 256, whole records after it) and FIFO overflow from a burst of fast ADC edges (``FIFO_OVERFLOW``, ``TIME_VALID``)
+   * - ``scan``
+     - ``test_mode`` and ``scan_en`` high at 50 ns; each ``scan_in[k]`` carries its own pseudo-random sequence, which must come out on ``scan_out[k]`` after a delay found by the bench (0 in the RTL, the chain length in the final netlist), with the four delays within one of each other
    * - ``timetag``
      - the same input tagged identically after a core reset released at each of the three slot phases, and under 3 ns of ADC clock wander
 

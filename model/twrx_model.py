@@ -342,7 +342,7 @@ class Receiver:
     """Registers, time base, nine contexts and the loop engine, one sample at a time.
 
     The engine serves a dump before the next sample, which is exact when no slot is idle,
-    the services of one period fit in it, and at most one station runs its loops closed.
+    the services of one period fit in it, and no two closed-loop services meet.
     """
 
     def __init__(self, correlators=5):

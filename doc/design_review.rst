@@ -94,7 +94,7 @@ Second review
      - An idle slot can lose a code word or an NCO word. The word reaches the read register in context 1's phase of a slot that is idle, so context 1 is not clocked and context 2's read replaces the word.
      - high
      - An idle slot stops only sample-driven updates. Code-word capture and engine writes still take place in their phase, with the clock gate enabled for them.
-     - ``timetag`` with a wandering ``adc_clk``, which makes idle slots, against the model's records
+     - ``timetag`` with 3 ns of ``adc_clk`` wander, against the model's records; the bench does not count idle slots, so whether the wander made one is not shown
    * - S5
      - A core soft reset can corrupt code SRAM contents. Reset asserts asynchronously and can change the SRAM's address or enable near a clock edge while a lane reads.
      - medium

@@ -145,4 +145,4 @@ Simulating the die at about 35,000 core cycles a second, the bench cannot read e
 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 and S4 in ``timetag``; R5 in ``slips`` and ``bist``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``. A core soft reset in the middle of a track with a full slip history is not covered, since the ``resets`` vectors stay below 128 epochs.
+The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 and S4 in ``timetag``; R5 in ``slips`` and ``bist``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``. Two weaknesses are known. A core soft reset in the middle of a track with a full slip history is not covered, since the ``resets`` vectors stay below 128 epochs. For S4, the bench cannot see idle slots at the ports, so it does not show that the wander in ``timetag`` made one; a run that forces an idle slot at a context's code fetch is still to be written.

@@ -44,7 +44,9 @@ set_max_delay -ignore_clock_latency 8.0 -from $test_inputs
 set_false_path -hold -from $test_inputs
 
 # Scan outputs
-# Shift runs at 50 ns, so a budget of a fifth of the core period only keeps the chain ends near their pads.
-set scan_outputs [get_ports scan_out*]
-set_output_delay -clock clk -max [expr {0.2 * 8.333}] $scan_outputs
-set_output_delay -clock clk -min 0.0 $scan_outputs
+# Shift runs at 50 ns and outside shift scan_out carries levels, so the flow gives the chain ends the same bound
+# as the functional mode; a budget at the core period would have repair chase a path that never runs at it, and
+# the pad alone takes about 20 ns into the tester's 12 pF.
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
+# The levels on scan_out have no hold relation to any clock.
+set_false_path -hold -to [get_ports scan_out*]

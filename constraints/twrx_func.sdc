@@ -16,7 +16,7 @@ source constraints/twrx_synchronizers.sdc
 
 # Scan outputs
 # Outside the test modes scan_out repeats the chain ends as levels that nothing samples, so a bound stands in
-# for a budget.
-set_max_delay -ignore_clock_latency 20.0 -to [get_ports scan_out*]
+# for a budget. A 4 mA pad takes about 20 ns to swing 12 pF at the slow corner, hence 40 ns.
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
 # The levels on scan_out have no hold relation to any clock.
 set_false_path -hold -to [get_ports scan_out*]

@@ -62,6 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # stitched in the hook that closes global placement.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 8
 SYNTH_INPUTS = flow/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/twrx_flow.sdc constraints/twrx_common.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl \
   flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 
 # Content stamps
 # A stage's hash covers its own inputs and the hash of the stage before. The file is rewritten only when the

@@ -95,10 +95,12 @@ module twrx_lane #(
     // does not merge.
     logic [2:0] select_nco;
     logic [2:0] select_nco_carrier;
+    logic [2:0] select_nco_freq;
     logic [2:0] select_nco_code;
     logic [2:0] select_mix;
     logic [2:0] select_mix_current;
     logic [2:0] select_mix_next;
+    logic [2:0] select_mix_index;
     logic [2:0] select_correlate;
     logic [2:0] select_correlate_table;
     logic [8:0] code_base;
@@ -115,6 +117,13 @@ module twrx_lane #(
         .rst_n      (rst_n),
         .slot_phase (slot_phase),
         .select     (select_nco_carrier)
+    );
+
+    twrx_context_select #(.OFFSET(0)) u_select_nco_freq (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_nco_freq)
     );
 
     twrx_context_select #(.OFFSET(0)) u_select_nco_code (
@@ -145,6 +154,13 @@ module twrx_lane #(
         .select     (select_mix_next)
     );
 
+    twrx_context_select #(.OFFSET(1)) u_select_mix_index (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .slot_phase (slot_phase),
+        .select     (select_mix_index)
+    );
+
     twrx_context_select #(.OFFSET(2)) u_select_correlate (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -159,7 +175,7 @@ module twrx_lane #(
         .select     (select_correlate_table)
     );
 
-    assign code_base = (select_mix[1] ? 9'd160 : 9'd0) | (select_mix[2] ? 9'd320 : 9'd0);
+    assign code_base = (select_mix_index[1] ? 9'd160 : 9'd0) | (select_mix_index[2] ? 9'd320 : 9'd0);
 
     // Per-context state, collected here for the stage multiplexers
     logic [2:0][23:0] theta_low;
@@ -242,7 +258,7 @@ module twrx_lane #(
         period_last_n = '0;
         for (int c = 0; c < 3; c++) begin
             theta_low_n |= theta_low[c] & {24{select_nco_carrier[c]}};
-            carrier_freq_n |= carrier_freq[c] & {32{select_nco_carrier[c]}};
+            carrier_freq_n |= carrier_freq[c] & {32{select_nco_freq[c]}};
             chip_n |= chip[c] & {14{select_nco_code[c]}};
             count_n |= sample_count[c] & {18{select_nco_code[c]}};
             code_start_n |= code_start_q[c] & {14{select_nco_code[c]}};
@@ -508,9 +524,9 @@ module twrx_lane #(
             window_m |= window[c] & {TAPS{select_mix[c]}};
             current_word_m |= current_word[c] & {64{select_mix_current[c]}};
             next_word_m |= next_word[c] & {64{select_mix_next[c]}};
-            current_index_m |= current_index[c] & {8{select_mix[c]}};
-            next_index_m |= next_index[c] & {8{select_mix[c]}};
-            last_chip_m |= last_chip_q[c] & {14{select_mix[c]}};
+            current_index_m |= current_index[c] & {8{select_mix_index[c]}};
+            next_index_m |= next_index[c] & {8{select_mix_index[c]}};
+            last_chip_m |= last_chip_q[c] & {14{select_mix_index[c]}};
         end
     end
 

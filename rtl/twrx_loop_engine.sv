@@ -350,10 +350,20 @@ module twrx_loop_engine #(
     logic [31:0]        carrier_save_carry;
     logic [31:0]        carrier_word;
 
-    assign carrier_kp = loop_gains[4:0];
-    assign carrier_ki = loop_gains[12:8];
-    assign code_kp = loop_gains[20:16];
-    assign code_ki = loop_gains[28:24];
+    // The gains come from the registers across the core, so the shifters start from a local copy
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_kp <= '0;
+            carrier_ki <= '0;
+            code_kp <= '0;
+            code_ki <= '0;
+        end else begin
+            carrier_kp <= loop_gains[4:0];
+            carrier_ki <= loop_gains[12:8];
+            code_kp <= loop_gains[20:16];
+            code_ki <= loop_gains[28:24];
+        end
+    end
 
     assign carrier_error = {discriminator, 16'b0};
     assign carrier_integral = carrier_error >>> carrier_ki;

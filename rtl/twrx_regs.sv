@@ -93,6 +93,7 @@ module twrx_regs (
 
     typedef enum logic [2:0] {
         IDLE,
+        SELECT,
         DECODE,
         CODE_WAIT,
         RESULT_WAIT,
@@ -137,6 +138,8 @@ module twrx_regs (
     logic        decode_code_write;
     logic        decode_code_dropped;
     logic        decode_result_read;
+    logic [31:0] select_read_data;
+    logic [31:0] read_data_q;
     logic [31:0] decode_read_data;
     logic        code_finished;
     logic        code_dropped;
@@ -236,40 +239,48 @@ module twrx_regs (
         end
     end
 
-    // Read data
+    // Read data, selected a cycle ahead of the decode because the nine stations' registers lie across the
+    // core and their multiplexer alone fills a clock period
     always_comb begin
-        decode_read_data = '0;
+        select_read_data = '0;
         if (station_register) begin
             case (field)
-                CARRIER_FREQ: decode_read_data = carrier_freq[station];
-                CODE_FREQ: decode_read_data = code_freq[station];
-                CODE_START: decode_read_data = {18'b0, code_start[station]};
-                CODE_LENGTH: decode_read_data = {18'b0, code_length[station]};
-                PERIOD: decode_read_data = {14'b0, period[station]};
-                CYCLES_PER_CHIP: decode_read_data = {16'b0, cycles_per_chip[station]};
-                default: decode_read_data = {24'b0, latency[8 * station +: 8]};
+                CARRIER_FREQ: select_read_data = carrier_freq[station];
+                CODE_FREQ: select_read_data = code_freq[station];
+                CODE_START: select_read_data = {18'b0, code_start[station]};
+                CODE_LENGTH: select_read_data = {18'b0, code_length[station]};
+                PERIOD: select_read_data = {14'b0, period[station]};
+                CYCLES_PER_CHIP: select_read_data = {16'b0, cycles_per_chip[station]};
+                default: select_read_data = {24'b0, latency[8 * station +: 8]};
             endcase
         end else begin
             case (field)
-                CONTROL: decode_read_data = {start_on_mark, 6'b0, loop_closed, 7'b0, station_enable};
-                STATUS: decode_read_data = {26'b0, dump_overrun, engine_idle, time_valid, config_refused, code_write_lost, fifo_overflow};
-                LOOP_GAINS: decode_read_data = loop_gains;
-                SLIP_THRESHOLD: decode_read_data = slip_threshold;
-                BIST: decode_read_data = {17'b0, bist_sram_fail, 5'b0, bist_fail, bist_done, bist_running};
-                SECONDS: decode_read_data = {12'b0, seconds};
-                RESULT_DROPPED: decode_read_data = {16'b0, dropped_count};
-                CODE_ADDRESS: decode_read_data = {21'b0, code_address};
-                CODE_DATA_LOW: decode_read_data = code_data_low;
-                CODE_DATA_HIGH: decode_read_data = code_data_high;
-                RESULT_HIGH: decode_read_data = result_high;
-                RESULT_WAITING: decode_read_data = {23'b0, words_waiting};
-                default: decode_read_data = '0;
+                CONTROL: select_read_data = {start_on_mark, 6'b0, loop_closed, 7'b0, station_enable};
+                STATUS: select_read_data = {26'b0, dump_overrun, engine_idle, time_valid, config_refused, code_write_lost, fifo_overflow};
+                LOOP_GAINS: select_read_data = loop_gains;
+                SLIP_THRESHOLD: select_read_data = slip_threshold;
+                BIST: select_read_data = {17'b0, bist_sram_fail, 5'b0, bist_fail, bist_done, bist_running};
+                SECONDS: select_read_data = {12'b0, seconds};
+                RESULT_DROPPED: select_read_data = {16'b0, dropped_count};
+                CODE_ADDRESS: select_read_data = {21'b0, code_address};
+                CODE_DATA_LOW: select_read_data = code_data_low;
+                CODE_DATA_HIGH: select_read_data = code_data_high;
+                RESULT_HIGH: select_read_data = result_high;
+                RESULT_WAITING: select_read_data = {23'b0, words_waiting};
+                default: select_read_data = '0;
             endcase
         end
-        if (access_write || decode_refused) begin
-            decode_read_data = '0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data_q <= '0;
+        end else if (state == SELECT) begin
+            read_data_q <= select_read_data;
         end
     end
+
+    assign decode_read_data = (access_write || decode_refused) ? '0 : read_data_q;
 
     assign code_finished = (code_write & (code_write_done | code_write_dropped)) != '0;
     assign code_dropped = (code_write & code_write_dropped) != '0;
@@ -285,8 +296,11 @@ module twrx_regs (
             unique case (state)
                 IDLE: begin
                     if (request_sync && request_seen_low) begin
-                        state <= DECODE;
+                        state <= SELECT;
                     end
+                end
+                SELECT: begin
+                    state <= DECODE;
                 end
                 DECODE: begin
                     answer_refused <= decode_refused;

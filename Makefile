@@ -23,7 +23,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: global-place
 	$(SIGNOFF) run $(CONFIG) -j 4 --early $(GLOBAL_PLACED_ODB) --out build/signoff/early

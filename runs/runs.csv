@@ -5,3 +5,6 @@ place-03,2026-12-21,uncommitted,detail_place,-11.422,-28564.68,-0.671,14.5%,,446
 place-04,2026-12-21,uncommitted,detail_place,-12.739,-26845.22,-0.698,14.3%,,4448640,1546264,83068,CI flow clean in all four SDCs; floorplan check passes; 8252 func endpoints miss setup in RTL depth
 place-04-grt,2026-12-21,uncommitted,global_route,,,,56,,4448640,1546264,83068,trial global route of place-04; overflows at row 2's channel and beside u_history2
 place-05,2026-12-21,uncommitted,detail_place,-7.446,-12822.07,-0.698,14.9%,,4337848,1469927,78368,newer RTL (66423 cells without ABC buffers); same flow as place-04; worst path u_lane0/select_mix to m_lead
+place-06,2026-12-21,e1f4b67,detail_place,-7.82,-11596.45,-0.70,,,4545083,,76678,pipelined CORDIC and NCO RTL; no timing repair at placement; worst paths are lane selects through trees of sg13g2_buf_1
+place-07,2026-12-21,e1f4b67,detail_place,-1.46,-83.34,-0.70,,,4545083,,76678,repair_timing before detailed placement; scan_out bound in the flow SDC; worst path u_regs loop_gains to u_engine nco_code
+place-08,2026-12-21,99abf91,detail_place,-2.22,-422.50,-0.71,,,4545083,,76689,select copies in the lanes plus placement repair; worst paths u_regs read multiplexer and u_lane0 code SRAM address

@@ -40,8 +40,9 @@ source constraints/twrx_common.sdc
 set test_inputs [get_ports {test_mode scan_en bist_en}]
 set_input_delay -clock clk 0.0 $test_inputs
 set_max_delay -ignore_clock_latency 8.0 -from $test_inputs
-# bist_en also selects scan_out between the chain ends and the BIST status, a level behind a slow pad.
-set_max_delay -ignore_clock_latency 40.0 -from $test_inputs -to [get_ports scan_out*]
+# bist_en also selects scan_out between the chain ends and the BIST status, a level behind a slow pad. The
+# path ends at the bond pad that the floorplan adds, so it is named through the output pads' core pins.
+set_max_delay -ignore_clock_latency 40.0 -from $test_inputs -through [get_pins u_pad_scan_out*/c2p]
 # Static test pins have no hold relation to any clock.
 set_false_path -hold -from $test_inputs
 

@@ -199,6 +199,36 @@ Scan
 
 Every register is on one of four scan chains, whose lengths differ by at most one, stitched by placement after global placement. ``scan_in[3:0]`` enter on the north side and ``scan_out[3:0]`` leave on the east side. Clock gates take ``scan_en`` on their test enable. No chain ends on the first stage of a synchronizer.
 
+Floorplan
+---------
+
+The die is square, with 15 pads a side in the order of the pad table below, a seal ring and fill. The core is square too, and its side follows from a starting utilization of 52%, counted as the synthesized cells (without ABC's buffers) plus the seven SRAMs, over the core less the 400 x 400 um keep-out. With the synthesis of place-08 (1,279,301 um2 of cells and 993,795 um2 of SRAMs) that is
+
+   core area = (1,279,301 + 993,795) / 0.52 + 400 x 400 = 4,531,338 um2,
+
+a side of 2,128.7 um, rounded up to whole rows of 3.78 um: 2,131.92 um. Each side of the die adds the seal-ring offset and bond pad (140 um), the pad cells (180 um) and a band of 35 um for the core ring, so the die is 2,131.92 + 2 x 355 = 2,841.92 um square. The floorplan script repeats this derivation from the synthesized netlist of each run, and fixes the side at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads in order
+   * - west, south to north
+     - IOVSS, VDD, VSS, adc_data[0] to [3], adc_clk, adc_data[4] to [7], VDD, VSS, IOVDD
+   * - south, west to east
+     - IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS, rst_n, clk, pps, IOVSS, IOVDD, VDD, VSS, IOVSS, IOVDD
+   * - east, south to north
+     - IOVSS, VDD, VSS, ring_clk, ring_frame, ring_sdi, ring_sdo, ring_irq, scan_out[0] to [3], IOVDD, IOVSS, IOVDD
+   * - north, west to east
+     - IOVDD, IOVSS, VDD, VSS, IOVDD, test_mode, scan_en, bist_en, scan_in[0] to [3], IOVSS, IOVDD, IOVSS
+
+The SRAMs are 784.48 um wide and have all their pins on one long edge, so they stand in three rows of two, flush with the core's west and east edges, with their pins facing north (orientation MX) into the logic that uses them. Row *k* holds lane *k*'s code SRAM on the west and its history SRAM on the east. What the core's width leaves between them, about 560 um, is a channel for the north-south buses; the channels of rows 1 and 2 carry soft placement blockages, so that the placer does not fill their mouths. Row 0 sits on the core's south edge, and the rows are spread so that the bands of logic between them are equal. The result SRAM lies along the north edge on the west, pins facing south. Lane *k*'s logic settles in the west half of the band above row *k*, next to its code SRAM, and the loop engine in the east half of the middle band. The keep-out in the core's north-east corner is a hard placement blockage and a routing blockage on Metal1 to Metal5, and the SRAMs have a 10 um halo.
+
+Power grid
+~~~~~~~~~~
+
+The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. Stripes of 4 um at a 60 um pitch run on TopMetal1 and TopMetal2 over the whole core, the keep-out included, so that the process monitor can connect later, and the Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs, get TopMetal1 stripes at a 20 um pitch instead of the 60 um of the rest. The plan asked for extra Metal5 straps there; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the denser TopMetal1 stripes leave the signal layers whole.
+
 Sizes
 -----
 

@@ -8,3 +8,5 @@ place-05,2026-12-21,uncommitted,detail_place,-7.446,-12822.07,-0.698,14.9%,,4337
 place-06,2026-12-21,e1f4b67,detail_place,-7.82,-11596.45,-0.70,,,4545083,,76678,pipelined CORDIC and NCO RTL; no timing repair at placement; worst paths are lane selects through trees of sg13g2_buf_1
 place-07,2026-12-21,e1f4b67,detail_place,-1.46,-83.34,-0.70,,,4545083,,76678,repair_timing before detailed placement; scan_out bound in the flow SDC; worst path u_regs loop_gains to u_engine nco_code
 place-08,2026-12-21,99abf91,detail_place,-2.22,-422.50,-0.71,,,4545083,,76689,select copies in the lanes plus placement repair; worst paths u_regs read multiplexer and u_lane0 code SRAM address
+place-09,2026-12-21,8a2f5fe,detail_place,,,,,,4545083,,76689,stopped in placement repair: repair_timing spent its passes on bist_en to the scan_out bond pads under the flow SDC's 8 ns test-pin bound
+place-10,2026-12-21,c8f52c4,detail_place,-2.69,-981.63,-0.70,,,4545083,,76689,scan_out given 40 ns from the test pins at the port; the bond pad endpoint still took the repair; worst paths u_engine service_q to history_data_q and u_adc slot_phase to u_pps

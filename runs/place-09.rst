@@ -20,3 +20,15 @@ the register read multiplexer and the lane's code address. Each RTL change reshu
 that the leading paths differ by one to two nanoseconds from run to run, so the remaining work is to find
 the paths that recur (the lane multiplexers and the engine's take into the lanes) and to let repair work on
 them without a false endpoint in the way.
+
+place-11 (afa9633) named the pads' core pins in the bound, and the flow mode's pad path is gone (flow WNS
+-2.70 ns, the same path as func). Func WNS is -2.70 ns (TNS -936.85 ns). The repair log ends far from where
+place-07's did::
+
+    place-07  final |  73 | 646 | 253 | 0 | 105 | +0.2% | -5.351 | -29.4  |  -157.6 |  443 | IO_BOND_u_pad_scan_out2/pad
+    place-11  final |  22 | 297 |  36 | 0 |  30 | +0.0% | -2.757 | -102.6 | -5656.0 | 5676 | u_core/u_engine/u_cordic/...
+
+With ``-max_passes 10`` the repair stops after a fixed effort, which covered place-07's 443 endpoints but not
+place-11's 5,676. The leading paths are the ADC slot phase into the time base's second count (-2.70 ns)
+and the first CORDIC stage from the fold register (-2.68 ns). The best placed figure so far stays
+place-07's -1.46 ns, on the RTL of e1f4b67.

@@ -10,3 +10,4 @@ place-07,2026-12-21,e1f4b67,detail_place,-1.46,-83.34,-0.70,,,4545083,,76678,rep
 place-08,2026-12-21,99abf91,detail_place,-2.22,-422.50,-0.71,,,4545083,,76689,select copies in the lanes plus placement repair; worst paths u_regs read multiplexer and u_lane0 code SRAM address
 place-09,2026-12-21,8a2f5fe,detail_place,,,,,,4545083,,76689,stopped in placement repair: repair_timing spent its passes on bist_en to the scan_out bond pads under the flow SDC's 8 ns test-pin bound
 place-10,2026-12-21,c8f52c4,detail_place,-2.69,-981.63,-0.70,,,4545083,,76689,scan_out given 40 ns from the test pins at the port; the bond pad endpoint still took the repair; worst paths u_engine service_q to history_data_q and u_adc slot_phase to u_pps
+place-11,2026-12-21,afa9633,detail_place,-2.70,-936.85,-0.70,,,4545083,,76689,test-pin bound through the scan_out pads' core pins; repair ended with 5676 flow-SDC endpoints failing; worst paths u_adc slot_phase to u_pps slot_seconds and a CORDIC stage

@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Placed die](runs/pictures/place.png)
 
-The picture is the placed die of run place-06: the code and history SRAMs in three rows with the lanes' logic west and the loop engine east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring.
+The picture is the placed die of run place-11 (afa9633), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and the whole sign-off run are the next work.
+**Status: not signed off.** The RTL, model and bench are complete and pass; the die is placed but misses the placed timing target by about 1.5 to 2.3 ns. Clock tree, routing, GDS and the whole sign-off run are the next work, and no `signoff` run beyond `--only` and `--early` has been made.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | bench | every run passes | 11 of 11 runs pass in 60 s | signoff bench (8a2f5fe) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants (e1f4b67) |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | signoff coverage (8a2f5fe) |
-| placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | PLACED_FIGURE | PLACED_RUN |
+| placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | missed: -1.46 ns at best, -2.70 ns on the current RTL | place-07 (e1f4b67), place-11 (afa9633); signoff/pending |
 | setup and hold in every mode, slow and fast, 5% OCV | met | not run (needs the routed die) | |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power | not run | |
 | DC current density | under 70% of the limit | not run | |

@@ -21,12 +21,13 @@ if {$tree_built} {
     # Only one clock leaves the mux at a time, and the test clock never times the interface's own pins.
     set_clock_groups -physically_exclusive -group [get_clocks "$name ${name}_muxed"] -group [get_clocks ${name}_test]
   }
-} else {
-  # In test mode the tester times the ADC and ring pins, so clk through the muxes never times them.
-  set_false_path -from [get_ports {adc_data* ring_frame ring_sdi}] -to [get_clocks clk]
-  # The ring outputs are timed against ring_clk alone, for the same reason.
-  set_false_path -from [get_clocks clk] -to [get_ports {ring_sdo ring_irq}]
 }
+
+# In test mode the tester times the ADC and ring pins, so clk through the muxes never times them. The ring
+# outputs are timed against ring_clk alone, for the same reason.
+set test_clocks [get_clocks -quiet {clk adc_clk_test ring_clk_test}]
+set_false_path -from [get_ports {adc_data* ring_frame ring_sdi}] -to $test_clocks
+set_false_path -from $test_clocks -to [get_ports {ring_sdo ring_irq}]
 
 source constraints/twrx_common.sdc
 

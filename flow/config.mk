@@ -65,12 +65,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
 # Repair
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+
+# Settings of the later stages, kept apart so that a change there starts the flow from that stage
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

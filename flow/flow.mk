@@ -15,6 +15,9 @@ SYNTH_INPUTS = flow/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/tw
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl \
   flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_repair.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_prepare.tcl
+GDS_INPUTS = scripts/fill.py
 
 # Content stamps
 # A stage's hash covers its own inputs and the hash of the stage before. The file is rewritten only when the
@@ -30,6 +33,12 @@ $(FLOW_STAMPS)/synth.sha: $(SYNTH_INPUTS) flow-always
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha $(FLOORPLAN_INPUTS) flow-always
 	$(content_stamp)
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha $(PLACE_INPUTS) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha $(CTS_INPUTS) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha $(ROUTE_INPUTS) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/route.sha $(GDS_INPUTS) flow-always
 	$(content_stamp)
 
 .PHONY: flow-always
@@ -53,11 +62,44 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-.PHONY: synth floorplan global-place place
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+# GDS
+# The seal ring follows the die's outline from the floorplan, and the flow's stream-out merges it. Density fill
+# goes into the final GDS, which sign-off reads.
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SEAL_RING = $(CURDIR)/$(FLOW_BUILD)/seal/sealring.gds
+FINAL_GDS = $(FLOW_RESULTS)/twrx_chip.gds
+
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
+	mkdir -p $(dir $(SEAL_RING))
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/die_side.tcl > $(FLOW_BUILD)/seal/die_side.log
+	side=$$(sed -n 's/^die side //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$side"; \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING)
+	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
+	$(KLAYOUT_KIT) -r scripts/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FINAL_GDS)
+	touch $@
+
+.PHONY: synth floorplan global-place place cts route final gds
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+gds: $(FLOW_STAMPS)/gds.done
 
 # CI
 # The flow through global placement, then the constraint, supply and macro checks in every mode.

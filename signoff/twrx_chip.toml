@@ -3,10 +3,22 @@ include = "signoff/twrx_chip.limits.toml"
 design = "design.json"
 patience = 6
 
+# The flow's build folder and its final stage; a run on another build names them with -D.
+[vars]
+flow = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/twrx_chip/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/twrx_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/twrx_chip/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/twrx_chip/base/1_synth.v"
+odb = "$flow/results/ihp-sg13g2/twrx_chip/base/$stage.odb"
+gds = "$flow/results/ihp-sg13g2/twrx_chip/base/twrx_chip.gds"
+
+# Scan is stitched after synthesis, so functional comparison holds scan_en low and leaves the chain ends out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # modes
 [[mode]]
@@ -87,3 +99,59 @@ name = ["adc_data*"]
 modes = ["bist"]
 input_ns = [0.0, 5.0]
 both_edges = true
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+to = ["u_core.u_adc.u_pps_sync.stage1"]
+reason = "1PPS is asynchronous and is synchronized in the sample domain"
+
+# Synthesis merges each pointer's Gray MSB with its binary MSB, which is the same bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.write_gray", "u_core.u_adc.write_pointer[3]", "u_core.u_adc.read_gray", "u_core.u_adc.read_pointer[3]"]
+reason = "sample FIFO Gray pointers, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.request", "u_core.u_regs.acknowledge"]
+reason = "ring handshake request and acknowledge levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.results_waiting"]
+reason = "results-waiting level into the ring domain as ring_irq"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_core_reset_sync.stage2", "u_core.u_sample_reset_sync.stage2", "u_core.u_fifo_write_reset_sync.stage2", "u_core.u_fifo_read_reset_sync.stage2"]
+reason = "a domain's released reset read as a ready level by the FIFO's other side and by RING_STATUS"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "die reset, asserted asynchronously and released by one reset synchronizer per domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_ring.core_soft_reset", "u_core.u_ring.sample_soft_reset"]
+modes = ["func", "bist"]
+reason = "RING_CONTROL soft resets, taken only by the reset synchronizers of their domains and the FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc.entry"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.request_write", "u_core.u_ring.request_address", "u_core.u_ring.request_data", "u_core.u_regs.answer_refused", "u_core.u_regs.answer_data"]
+reason = "ring request and answer words, held while the synchronized request or acknowledge takes them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test each reset synchronizer is bypassed, so rst_n drives every register's reset straight from the pin"

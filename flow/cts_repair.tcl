@@ -1,0 +1,18 @@
+# Timing repair on the built clock tree
+# The flow's own repair at this step runs on the placement constraints, in which the clock muxes pass their
+# masters unnamed. Once the tree is built, the flow SDC is read again so that each mux output gets its two
+# generated clocks, and setup and hold are repaired on propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(TWRX_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_wns
+report_tns
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_wns
+report_tns
+report_worst_slack -min

@@ -1,0 +1,5 @@
+# ORFS settings of the routing and finishing stages
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+# Decap cells break the kit's rules beside some cells, so fill is plain filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

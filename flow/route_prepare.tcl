@@ -1,0 +1,47 @@
+# Global routing layers
+# Metal2 carries most pin access, so it keeps the most room. These adjustments override the placement's flat
+# value, which is kept there so that the placer does not inflate cells around the SRAMs.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# SRAM antenna diodes
+# The SRAM abstracts carry no antenna areas, so a net across an SRAM's edge can break the antenna rule in the
+# GDS while the router's own check passes. Each SRAM input gets a diode beside its pin, and each gate that an
+# SRAM output drives gets one beside that gate, before the router plans the nets.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+# The flow sources this file inside a procedure, so the count is global.
+set ::sram_diode_count 0
+
+proc add_diode {block master net x y} {
+  set diode [odb::dbInst_create $block $master sram_diode_$::sram_diode_count]
+  incr ::sram_diode_count
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        add_diode $block $diode_master $net $x $y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $::sram_diode_count"
+
+global_connect
+detailed_placement
+check_placement -verbose

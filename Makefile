@@ -10,6 +10,7 @@ JOBS ?= 6
 all: place
 
 include flow/flow.mk
+include flow/netsim.mk
 
 # model and vectors
 vectors:

@@ -124,3 +124,19 @@ place-report: place
 	for mode in func shift bist flow; do \
 	  REPORT_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.rpt || exit 1; \
 	done
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the mode SDCs
+VIEWS_DIR = build/views
+.PHONY: views
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  FLOW_RESULTS=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \
+	    > $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/twrx_chip.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/twrx_chip.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/twrx_chip.spef
+	cp constraints/twrx_func.sdc constraints/twrx_shift.sdc constraints/twrx_bist.sdc constraints/twrx_common.sdc \
+	  constraints/twrx_synchronizers.sdc $(VIEWS_DIR)/
+

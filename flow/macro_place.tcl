@@ -33,8 +33,9 @@ for {set k 0} {$k < 3} {incr k} {
 }
 
 # Result SRAM
-place_macro -macro_name u_core/u_result/u_sram/u_macro \
-  -location [list $core_x [expr {$core_top - $result_height}]] -orientation R0 -exact
+# It sits on the row grid like the others, since its pins must lie on the horizontal routing tracks.
+set result_y [expr {$core_y + floor(($core_top - $result_height - $core_y) / $row_height) * $row_height}]
+place_macro -macro_name u_core/u_result/u_sram/u_macro -location [list $core_x $result_y] -orientation R0 -exact
 
 # Halos
 set halo 10.0

@@ -11,6 +11,7 @@ all: place
 
 include flow/flow.mk
 include flow/netsim.mk
+include flow/checks.mk
 
 # model and vectors
 vectors:

@@ -1,8 +1,9 @@
 # Global routing layers
-# Metal2 carries most pin access, so it keeps the most room. These adjustments override the placement's flat
-# value, which is kept there so that the placer does not inflate cells around the SRAMs.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# North-south traffic between the bands crosses the SRAM rows only in the middle channel, on the vertical
+# Metal2 and Metal4. Metal2 keeps 70% of its tracks, because at 35% the router sent over a hundred nets
+# round the rows through the pad ring (cts-11). Metal4 and Metal5 keep 85%.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -9,7 +9,7 @@ flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "$flow/results/ihp-sg13g2/twrx_chip/base/1_synth.v"
+synth = "$flow/results/ihp-sg13g2/twrx_chip/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/twrx_chip/base/$stage.odb"
 gds = "$flow/results/ihp-sg13g2/twrx_chip/base/twrx_chip.gds"
 

@@ -229,6 +229,31 @@ Power grid
 
 The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. Stripes of 4 um at a 60 um pitch run on TopMetal1 and TopMetal2 over the whole core, the keep-out included, so that the process monitor can connect later, and the Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs, get TopMetal1 stripes at a 20 um pitch instead of the 60 um of the rest. The plan asked for extra Metal5 straps there; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the denser TopMetal1 stripes leave the signal layers whole.
 
+Clock tree
+~~~~~~~~~~
+
+The clk pad sits in the middle of the south side, and every register of the core domain, the clock gates, the two clock muxes and the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins hang on one tree from it. The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, a trunk buffer at least every 200 um, and levels balanced across the clock gates. The builder puts the SRAM clock pins, the clock gates and the muxes on a macro tree and the free registers on a register tree, and grows a tree of its own behind each clock gate. Since the gates sit ahead of their registers, the SRAM clock pins arrive before the read-data registers that their wrappers gate, as the SRAM read timing needs.
+
+Behind the ADC and ring clock muxes the builder grows a tree for each domain. In ``shift`` both muxes pass ``clk``, so the chains cross from the core tree into these trees and back, and hold repair after the tree pads those crossings. The tree is built without a non-default rule, since repair on a tree built with one can stop with ODB-0445.
+
+After the tree the flow SDC is read again with the clock tree marked as built. Only then are the generated clocks of the two muxes created, one for each input, because two generated clocks on one pin stop the tree builder. Setup and hold are then repaired on propagated clocks (``flow/cts_repair.tcl``).
+
+The core skew and the insertion delay from the clk pad are measured by our own script (*Verification*, *Checks of the layout*). With the stock builder and these settings, both are over the targets of 0.6 ns and 3.5 ns, because the registers behind large clock gates sit one clock-gate subtree deeper than the free registers. The run records give the figures.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the grid. North-south traffic between the bands can cross an SRAM row only in its middle channel, on the vertical Metal2 and Metal4, so global routing keeps 70% of Metal2 and Metal3 and 85% of Metal4 and Metal5 (``flow/route_prepare.tcl``). With only 35% of Metal2, the router took over a hundred nets round the rows through the pad ring.
+
+The SRAM abstracts carry no antenna areas, so before global routing each SRAM input gets an ``sg13g2_antennanp`` diode beside its pin, and each gate that an SRAM output drives gets one beside that gate. The router's own antenna repair covers the other nets. The rows are filled with plain filler cells; decap cells are left out because they break the kit's rules beside some cells.
+
+The GDS is streamed from the final database with the seal ring at the die's edge, made by the kit's seal ring script from the die side of the floorplan, and then filled for density (``scripts/fill.py``). The keep-out gets no fill on Metal1 to Metal5.
+
+Flat timing
+~~~~~~~~~~~
+
+The die is one flat level, so there is no hierarchy of hardened blocks whose timing views could differ from the flat netlist. The sign-off command times the whole die flat, and no separate check of flat timing across a hierarchy applies.
+
 Sizes
 -----
 

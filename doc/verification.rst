@@ -146,3 +146,44 @@ Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 and S4 in ``timetag``; R5 in ``slips`` and ``bist``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``. Two weaknesses are known. A core soft reset in the middle of a track with a full slip history is not covered, since the ``resets`` vectors stay below 128 epochs. For S4, the bench cannot see idle slots at the ports, so it does not show that the wander in ``timetag`` made one; a run that forces an idle slot at a context's code fetch is still to be written.
+
+Netlist simulations
+-------------------
+
+Two short simulations of our own run on the final netlist in Icarus Verilog, with the kit's cell, pad and SRAM models (``flow/netsim.mk``). Icarus does not compile the kit's cell models with their specify blocks, so the build folder holds a copy without them, in which each flop primitive has a 1 ns output delay. Without it a flop could change before a clock tree buffer passed the same edge on.
+
+``make xprop`` is the four-state reset check. Registers and SRAM contents start unknown, all inputs are known, and ``rst_n`` is held low for four ring clock cycles with every clock running. From two ring clock edges after its release (the reset synchronizers have two stages and the ring clock is the slowest) ``ring_sdo``, ``ring_irq`` and ``scan_out[3:0]`` are sampled on every falling edge of ``clk`` and on every change, and any X or Z fails the run. It runs 1,000 core cycles in the functional mode and 8,000 with ``bist_en`` high, long enough for the March test to end and show done on ``scan_out[0]``. ``make xprop-bad`` ties the reset of the flop behind ``ring_sdo`` high in a copy of the netlist, and the check must fail on it.
+
+``make scan-sim`` holds ``test_mode`` and ``scan_en`` high and shifts a pseudo-random sequence into each ``scan_in`` at 50 ns. Each ``scan_out`` must give its sequence back after a delay equal to its chain's length, the four lengths must differ by at most one, and together they must hold every scan flop of the netlist. ``make scan-sim-bad`` takes one flop out of chain 2 in a copy of the netlist, and the check must fail.
+
+Checks of the layout
+--------------------
+
+Three targets of the specification are not measured by the sign-off command, so short scripts of our own measure them on the sign-off run's database, parasitics and drop files (``flow/checks.mk``, ``make own-checks`` with the bad cases).
+
+Skew and insertion (``scripts/clock_report.tcl``, ``make clock-report``). At each corner, in the functional mode with propagated clocks and the extracted parasitics, the script takes the late rising arrival at the clock pin of every register clocked by clk, less the arrival at the clk port. The core skew is the spread of these arrivals (limit 0.6 ns), and the insertion is the latest of them (limit 3.5 ns). It also checks that each SRAM's ``A_CLK`` and ``A_BIST_CLK`` arrive no later than the first of its read-data registers. ``report_clock_skew`` is not used, since it has read a larger skew than the arrivals' spread. The bad case puts two delay cells in front of a code SRAM's clock pins, and the SRAM rule must fail.
+
+Current density (``scripts/current_density.py``, ``make current-density``). The drop check writes the current of every grid segment and via. Each is multiplied by 1.25, for 1.25 times the power-virus power, and compared with 70% of the technology LEF's DC current limit for its layer, per micron of width for wires and per cut for vias. Widths and cut counts come from the routed DEF. A layer without a limit or a line that does not parse fails the check. The bad case is a small grid with one TopMetal1 segment over the limit.
+
+Derated timing (``scripts/derated_timing.tcl``, ``make derated-timing``). In each mode, every cell that drives a clock net (buffers, inverters, the clock muxes and the clock gates) gets its own cell-delay derate. Its drop is the VDD drop plus the VSS rise at the cell in the drop check's voltage files, multiplied by 1.25. With *s* the cell's delay change per mV at that corner, the late derate is 1.05 (1 + *s* ΔV) and the early one 0.95 (1 + *s* ΔV), so the 5% OCV stays in and a drop slows the cell in both checks. Setup and hold are judged at slow_1p08V_125C and hold at fast_1p32V_m40C, in func, shift and bist, each in a session of its own, since one session with several modes gave wrong slack. The check fails on a negative slack, a clock cell type without slopes, a drop beyond the 60 mV that the slopes were fitted over, or a missing input. The bad case is a VDD file 120 mV low under the clock root.
+
+The slopes (``signoff/supply_slopes.csv``, made by ``scripts/supply_slopes.py``) come from ngspice with the kit's models and cell netlists, at ss, 125 C and 1.08 V and at ff, -40 C and 1.32 V, and at 10, 20, 40 and 60 mV below. Each cell is driven by a 50 ps ramp and drives four copies of its own input, and the 50% delay of each output edge is fitted against the drop by least squares.
+
+.. list-table:: Delay change in % per mV, output rising / falling
+   :header-rows: 1
+
+   * - cells
+     - slow
+     - fast
+   * - buffers, drive 1 to 16
+     - 0.19 / 0.19
+     - 0.11 / 0.11
+   * - inverters, drive 1 to 16
+     - 0.15 / 0.14
+     - 0.08 / 0.08
+   * - clock mux (mux2_2, A0 to X)
+     - 0.23 / 0.23
+     - 0.13 / 0.14
+   * - clock gate (slgcp_1, CLK to GCLK)
+     - 0.22 / 0.19
+     - 0.13 / 0.11

@@ -16,7 +16,7 @@ In global routing, cts-11 showed 157 pins of the result SRAM off the routing gri
 stood at the core's top edge less its height, which is not on the 0.42 um track grid. It now sits on the
 row grid like the others.
 
-place-12 (ba0cfc9 with that fix) is the same RTL as place-11. Its placement repair ran without the pass
+place-12 (b6941c4, with that fix) is the same RTL as place-11. Its placement repair ran without the pass
 limit of ten::
 
     place-11  final |  22 | 297 |  36 | 0 | 30 | +0.0% | -2.757 | -102.6 | -5656.0 | 5676 | u_core/u_engine/u_cordic/...

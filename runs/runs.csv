@@ -11,3 +11,8 @@ place-08,2026-12-21,99abf91,detail_place,-2.22,-422.50,-0.71,,,4545083,,76689,se
 place-09,2026-12-21,8a2f5fe,detail_place,,,,,,4545083,,76689,stopped in placement repair: repair_timing spent its passes on bist_en to the scan_out bond pads under the flow SDC's 8 ns test-pin bound
 place-10,2026-12-21,c8f52c4,detail_place,-2.69,-981.63,-0.70,,,4545083,,76689,scan_out given 40 ns from the test pins at the port; the bond pad endpoint still took the repair; worst paths u_engine service_q to history_data_q and u_adc slot_phase to u_pps
 place-11,2026-12-21,afa9633,detail_place,-2.70,-936.85,-0.70,,,4545083,,76689,test-pin bound through the scan_out pads' core pins; repair ended with 5676 flow-SDC endpoints failing; worst paths u_adc slot_phase to u_pps slot_seconds and a CORDIC stage
+cts-11,2026-12-21,uncommitted,cts,-0.34,-65.47,-0.76,,,4545083,,,place-11's placement; tree with 100 um between trunk buffers; flow SDC after a ring_sdo false-path fix; clk insertion 4.01 ns and skew 1.26 ns at slow (placement parasitics)
+grt-11,2026-12-21,uncommitted,global_route,,,,6678,,4545083,,,stopped after 25 of 30 congestion iterations; Metal2 at 35% of its tracks sent 107 nets round the SRAM rows through the pad ring; 157 result SRAM pins off the track grid
+place-12,2026-12-21,b6941c4,detail_place,-0.53,-43.36,-0.70,,,4545083,,,result SRAM on the row grid; placement repair without a pass limit; worst paths a CORDIC stage sign and the ADC slot phase into the time base
+cts-12,2026-12-21,b6941c4,cts,0.00,0.00,0.05,,,4545083,,,200 um between trunk buffers; flow SDC met after repair on placement parasitics; clk insertion 3.67 ns and skew 1.17 ns at slow (placement parasitics)
+grt-12,2026-12-21,9e5f37f,global_route,-0.61,-5.5,-0.16,0,,4545083,,,Metal2 and Metal3 at 70% and Metal4 and Metal5 at 85%; no overflow; 9.15 m of wire; repair at global route took 36 minutes; figures are the flow SDC's

@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include flow/netsim.mk
 include flow/checks.mk
+include flow/pictures.mk
 
 # model and vectors
 vectors:
@@ -41,9 +42,10 @@ ci-flow: flow-ci
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
-# whole sign-off from a clean checkout
-signoff: place
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# whole sign-off from a clean checkout: the die to GDS, the sign-off command, then our own checks on its output
+signoff: gds
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -46,6 +46,11 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Power over the window in which the virus run drives every context at full scale
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

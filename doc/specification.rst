@@ -247,7 +247,23 @@ Signals and clocks route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry 
 
 The SRAM abstracts carry no antenna areas, so before global routing each SRAM input gets an ``sg13g2_antennanp`` diode beside its pin, and each gate that an SRAM output drives gets one beside that gate. The router's own antenna repair covers the other nets. The rows are filled with plain filler cells; decap cells are left out because they break the kit's rules beside some cells.
 
-The GDS is streamed from the final database with the seal ring at the die's edge, made by the kit's seal ring script from the die side of the floorplan, and then filled for density (``scripts/fill.py``). The keep-out gets no fill on Metal1 to Metal5.
+The GDS is streamed from the final database with the seal ring at the die's edge, made by the kit's seal ring script from the die side of the floorplan, and then filled for density (``scripts/fill.py``). The fill script works in tiles of 270 um, whose size every pattern pitch divides, so neighbouring tiles join without spacing errors, and it draws on the kit's filler datatype inside the seal ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - pattern
+     - kept out of
+   * - Activ and GatPoly
+     - Activ squares of 3.4 um at a 5 um pitch, each crossed by a GatPoly bar
+     - cells, SRAMs, pad cells and the keep-out by 1.5 um, and drawn front-end layers by 1.1 um
+   * - Metal1 to Metal5
+     - squares of 3.5 um at 4.5 um, then of 1 um at 2 um in the gaps, shrunk on Metal2 to Metal5 to bring each layer near 50%
+     - SRAMs, pad cells and the keep-out, and every wire by 0.5 um
+   * - TopMetal1 and TopMetal2
+     - 5 x 10 um at 9 x 15 um
+     - SRAMs and pad cells, and drawn TopMetal by 3.1 um
 
 Flat timing
 ~~~~~~~~~~~

@@ -88,7 +88,8 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
 	side=$$(sed -n 's/^die side //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$side"; \
 	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING)
 	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
-	$(KLAYOUT_KIT) -r scripts/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FINAL_GDS)
+	$(KLAYOUT_KIT) -r scripts/fill.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FINAL_GDS) \
+	  -rd def_file=$(FLOW_RESULTS)/6_final.def
 	touch $@
 
 .PHONY: synth floorplan global-place place cts route final gds

@@ -191,7 +191,10 @@ set result [macro_box u_core/u_result/u_sram/u_macro]
 if {$result ne ""} {
   set box [$result getBBox]
   if {[$result getOrient] ne "R0"} { fail "result SRAM is [$result getOrient], not R0 with its pins to the south" }
-  if {abs([$box yMax] - [$core yMax]) > $tolerance || abs([$box xMin] - [$core xMin]) > $tolerance} {
+  # It stands on the row grid, so its top may lie up to one row below the core's edge.
+  set row_height [ord::microns_to_dbu 3.78]
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] > $row_height ||
+      abs([$box xMin] - [$core xMin]) > $tolerance} {
     fail "result SRAM is not on the north edge at the west"
   }
 }

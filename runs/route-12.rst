@@ -46,7 +46,7 @@ Detailed routing reached no violations in its fifth iteration, 84 minutes in::
 Most of the early violations were Metal2 shorts (14,219 after iteration 1) and Metal2 spacing (9,307): the
 70% of Metal2 that global routing allowed is more than detailed routing takes easily, so the next run should
 look for a setting between 0.3 and 0.65 on Metal2 that keeps the channel open. Antenna repair after routing
-found 102 violations, then 10, each round routed again.
+found 102 violations, then 10, then one in each of three more rounds, each round routed again.
 
 At the time of this record the run was in its last round of antenna repair after detailed routing, with no
 routing violations left; the fill cells, the final report, the stream-out with seal ring and fill, and the

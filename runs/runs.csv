@@ -16,4 +16,4 @@ grt-11,2026-12-21,uncommitted,global_route,,,,6678,,4545083,,,stopped after 25 o
 place-12,2026-12-21,b6941c4,detail_place,-0.53,-43.36,-0.70,,,4545083,,,result SRAM on the row grid; placement repair without a pass limit; worst paths a CORDIC stage sign and the ADC slot phase into the time base
 cts-12,2026-12-21,b6941c4,cts,0.00,0.00,0.05,,,4545083,,,200 um between trunk buffers; flow SDC met after repair on placement parasitics; clk insertion 3.67 ns and skew 1.17 ns at slow (placement parasitics)
 grt-12,2026-12-21,9e5f37f,global_route,-0.61,-5.5,-0.16,0,,4545083,,,Metal2 and Metal3 at 70% and Metal4 and Metal5 at 85%; no overflow; 9.15 m of wire; repair at global route took 36 minutes; figures are the flow SDC's
-route-12,2026-12-21,9e5f37f,detail_route,,,,0,0,4545083,,,detailed routing of grt-12 reached no violations in its fifth iteration (84 min); antenna repair rounds found 102 then 10 then 1 then 1 violations; final report and GDS not reached at the time of the record
+route-12,2026-12-21,9e5f37f,detail_route,,,,0,0,4545083,,,detailed routing of grt-12 reached no violations in its fifth iteration (84 min); antenna repair rounds found 102, 10, 1, 1 and 1 violations; final report and GDS not reached at the time of the record

@@ -76,7 +76,8 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 
 # GDS
 # The seal ring follows the die's outline from the floorplan, and the flow's stream-out merges it. Density fill
-# goes into the final GDS, which sign-off reads.
+# goes into the final GDS, which sign-off reads; it keeps out of the keep-out box, which die_side.tcl reads from
+# the database's routing obstructions.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SEAL_RING = $(CURDIR)/$(FLOW_BUILD)/seal/sealring.gds
@@ -88,8 +89,9 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
 	side=$$(sed -n 's/^die side //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$side"; \
 	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING)
 	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
-	$(KLAYOUT_KIT) -r scripts/fill.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FINAL_GDS) \
-	  -rd def_file=$(FLOW_RESULTS)/6_final.def
+	keepout=$$(sed -n 's/^keep-out //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$keepout"; \
+	  $(KLAYOUT_KIT) -r scripts/fill.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FINAL_GDS) \
+	    -rd keepout=$$keepout
 	touch $@
 
 .PHONY: synth floorplan global-place place cts route final gds

@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set chain 2
 set position 1000
 
-# Scan input of the next flop on a net, past buffers
+# Scan input of the next flop on a net, past buffers and the delay cells of hold repair
 proc next_scan_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -30,7 +30,7 @@ proc next_scan_input {net} {
     if {[string match sg13g2_sdfrbp* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
       return $iterm
     }
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set found [next_scan_input [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found

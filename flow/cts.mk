@@ -1,13 +1,23 @@
 # ORFS settings of the clock tree stage
 
+# Clock gates
+# Ahead of the tree, each clock gate with more than eight registers is cloned by region, so that every clone
+# drives at most eight registers within 80 um of half perimeter directly, and the tree is built on the root nets
+# alone (cts_prepare.tcl, clone_gates.tcl). The gated registers then sit one clock gate below the tree's leaves,
+# as the free registers sit one leaf buffer below them, instead of a subtree of their own three or four buffers
+# deep (runs/cts-13.rst).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export TWRX_GATE_SINKS = 8
+export TWRX_GATE_SPAN = 80
+
 # Clock tree
-# The tree is built from these flags alone. Liberty's fanout limit of 8 binds the leaves too, so clusters hold
-# eight sinks at most, and the root from the south pad is buffered every 200 um. Levels are balanced because
-# the SRAM read-data registers and every context's state registers sit behind clock gates. The trunk takes no
-# non-default rule, since repair after a tree built with one can stop with ODB-0445.
+# The tree is built from these flags, and cts_prepare.tcl adds the root nets. Liberty's fanout limit of 8 binds
+# the leaves too, so clusters hold eight sinks at most. The trunk from the south pad is buffered every 400 um:
+# its wire delay is small beside a buffer's, and at 200 um the trunk took 13 buffers to the farthest leaf. The
+# trunk takes no non-default rule, since repair after a tree built with one can stop with ODB-0445.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -apply_ndr none
 # Repair waits for the tree-built constraints, which the hook reads again from the flow SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

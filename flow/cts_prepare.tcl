@@ -1,0 +1,12 @@
+# Ahead of the clock tree: the large clock gates are cloned by region (clone_gates.tcl), the clones join the
+# supply, their enables are buffered, and they are legalized.
+source [file join [file dirname [info script]] clone_gates.tcl]
+twrx_clone_gates sg13g2_slgcp_1 $::env(TWRX_GATE_SINKS) $::env(TWRX_GATE_SPAN)
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+set root_nets [twrx_root_clock_nets sg13g2_slgcp_1]
+puts "Clock tree roots: $root_nets"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $root_nets]]

@@ -227,18 +227,22 @@ The SRAMs are 784.48 um wide and have all their pins on one long edge, so they s
 Power grid
 ~~~~~~~~~~
 
-The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. Stripes of 4 um at a 60 um pitch run on TopMetal1 and TopMetal2 over the whole core, the keep-out included, so that the process monitor can connect later, and the Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs, get TopMetal1 stripes at a 20 um pitch instead of the 60 um of the rest. The plan asked for extra Metal5 straps there; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the denser TopMetal1 stripes leave the signal layers whole.
+The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. One grid covers the whole core, the keep-out included, so that the process monitor can connect later: TopMetal1 stripes of 6 um at a 30 um pitch, so that no Metal1 rail carries its cells' current more than 15 um to a via stack, and TopMetal2 stripes of 10 um at a 60 um pitch, which spread the pads' current from the ring into the core. The Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The plan asked for extra Metal5 straps over the lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the dense TopMetal1 stripes leave the signal layers whole. An earlier grid gave the lanes' bands regions of their own with denser stripes; they joined the rest of the grid through too little metal, and the drop stepped at their edges (the run records).
 
 Clock tree
 ~~~~~~~~~~
 
-The clk pad sits in the middle of the south side, and every register of the core domain, the clock gates, the two clock muxes and the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins hang on one tree from it. The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, a trunk buffer at least every 200 um, and levels balanced across the clock gates. The builder puts the SRAM clock pins, the clock gates and the muxes on a macro tree and the free registers on a register tree, and grows a tree of its own behind each clock gate. Since the gates sit ahead of their registers, the SRAM clock pins arrive before the read-data registers that their wrappers gate, as the SRAM read timing needs.
+The clk pad sits in the middle of the south side, and every register of the core domain, the clock gates, the two clock muxes and the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins hang on one tree from it.
+
+Ahead of the tree, every clock gate with more than eight registers is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most eight within 80 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones, and the gated registers see the clock that much later than the free ones. The clones' enables are buffered, and the tree is then built on the root nets alone (``flow/cts_prepare.tcl``).
+
+The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/sram_clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
 
 Behind the ADC and ring clock muxes the builder grows a tree for each domain. In ``shift`` both muxes pass ``clk``, so the chains cross from the core tree into these trees and back, and hold repair after the tree pads those crossings. The tree is built without a non-default rule, since repair on a tree built with one can stop with ODB-0445.
 
 After the tree the flow SDC is read again with the clock tree marked as built. Only then are the generated clocks of the two muxes created, one for each input, because two generated clocks on one pin stop the tree builder. Setup and hold are then repaired on propagated clocks (``flow/cts_repair.tcl``).
 
-The core skew and the insertion delay from the clk pad are measured by our own script (*Verification*, *Checks of the layout*). With the stock builder and these settings, both are over the targets of 0.6 ns and 3.5 ns, because the registers behind large clock gates sit one clock-gate subtree deeper than the free registers. The run records give the figures.
+The core skew and the insertion delay from the clk pad are measured by our own script (*Verification*, *Checks of the layout*) against the targets of 0.6 ns and 3.5 ns. The run records give the figures.
 
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~

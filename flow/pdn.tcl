@@ -17,14 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The grid has no pins of its own: the core supply pads feed the ring, and the ring feeds the stripes. One grid
 # covers the whole core. TopMetal1 stripes stand every 30 um, so that no Metal1 rail carries its cells' current
 # more than 15 um to a via stack, and the TopMetal2 stripes are 10 um wide, to spread the pads' current from the
-# ring into the core.
+# ring into the core. Each via stack from a Metal1 rail up to TopMetal1 is two cuts wide, not the stripe's
+# width: a rail carries some tens of microamperes, and stacks as wide as the stripes took 13% of Metal2 and
+# Metal4 from the signals (runs/grt-13.rst).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 30.0 -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

@@ -134,4 +134,8 @@ times the 0.42 W of the globally routed die, so only the comparison counts.
      - not read
 
 With one grid over the whole core the drop is a smooth bowl from the ring inward, worst in the middle of
-the core; g3's 50% more TopMetal2 took 7% off it. The next run takes g2 (flow/pdn.tcl).
+the core; g3's 50% more TopMetal2 took 7% off it. g2 went into grt-13, whose global routing it overflowed,
+because its via stacks from Metal1 to TopMetal1 were as wide as the stripes (runs/grt-13.rst). g2n is g2 with
+each such stack two cuts wide. On grt-13's tree database, whose estimate has 0.40 W as the globally routed
+die of route-12 had 0.42 W, it dropped 18.2 mV on VDD and rose 13.1 mV on VSS, against 87 and 44 mV for g1 on
+route-12's. The next run takes g2n (flow/pdn.tcl).

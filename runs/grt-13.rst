@@ -1,10 +1,10 @@
 grt-13: the gate clones and the single grid, stopped at global routing
 ======================================================================
 
-grt-13 took the clock tree and grid of trials-12 (08ec9cf) through the whole flow, with four threads and the
-RTL without its merged registers but before the state machines' default branches (both in the RTL freeze
-commit). It was stopped in global routing, 15 of 30 congestion iterations in, with
-6,334 overflows left.
+grt-13 took the clock tree and grid of trials-12 (08ec9cf) through the whole flow with four threads. Its RTL
+had the first of the changes for the register comparison (the registers that synthesis merged taken out), but
+not yet the state machines' default branches. It was stopped in global routing, 15 of 30 congestion iterations
+in, with 6,334 overflows left.
 
 Placement and clock tree
 ------------------------

@@ -236,7 +236,7 @@ The clk pad sits in the middle of the south side, and every register of the core
 
 Ahead of the tree, every clock gate with more than eight registers is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most eight within 80 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones, and the gated registers see the clock that much later than the free ones. The clones' enables are buffered, and the tree is then built on the root nets alone (``flow/cts_prepare.tcl``).
 
-The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/sram_clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
+The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
 
 Behind the ADC and ring clock muxes the builder grows a tree for each domain. In ``shift`` both muxes pass ``clk``, so the chains cross from the core tree into these trees and back, and hold repair after the tree pads those crossings. The tree is built without a non-default rule, since repair on a tree built with one can stop with ODB-0445.
 

@@ -2,9 +2,9 @@
 # The flow's own repair at this step runs on the placement constraints, in which the clock muxes pass their
 # masters unnamed. Once the tree is built, the flow SDC is read again so that each mux output gets its two
 # generated clocks, and setup and hold are repaired on propagated clocks.
-# The SRAMs' clock pins move one buffer up the tree first (sram_clock_advance.tcl), so that each SRAM takes its
-# clock ahead of the registers that capture its read data.
-source [file join [file dirname [info script]] sram_clock_advance.tcl]
+# The SRAMs' clock pins move one buffer up the tree first (clock_advance.tcl), so that each SRAM takes its clock
+# ahead of the registers that capture its read data.
+source [file join [file dirname [info script]] clock_advance.tcl]
 twrx_advance_sram_clocks
 
 set ::clock_tree_built 1

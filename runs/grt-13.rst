@@ -37,4 +37,7 @@ Next
   access, ten congestion iterations): 1,344,057 Metal2 and 1,356,711 Metal4 resources, more than grt-12's,
   and 4 overflows left after ten iterations, against 6,334 after fifteen. The next run takes that grid.
 - Clock: bring the ring and ADC trees to the core tree's latency, or build them with the core tree, before
-  hold repair, and judge the scan-shift hold at the tree step.
+  hold repair, and judge the scan-shift hold at the tree step. On grt-13's tree database, moving each test
+  clock mux's clk input two buffers up the core tree gained only 0.1 ns at the ring registers (3.05 to 3.29 ns
+  became 2.95 to 3.19 ns): the mux then hangs on a long wire from a buffer far away, and its own delay grew
+  from 0.25 to 0.36 ns. A buffer beside the mux, fed from high in the tree, is the next thing to try.

@@ -94,7 +94,7 @@ arrival from 3.38 to 2.85 ns. With the gated registers at the leaf level, the SR
 the leaves too, lost their lead; moving each one a buffer up (k4a) gave it back.
 
 The next run takes k4a: flow/cts_prepare.tcl with flow/clone_gates.tcl ahead of the tree, the trunk at
-400 um (flow/cts.mk), and flow/sram_clock_advance.tcl ahead of the timing repair (flow/cts_repair.tcl). The
+400 um (flow/cts.mk), and flow/sram_clock_advance.tcl (since named flow/clock_advance.tcl) ahead of the timing repair (flow/cts_repair.tcl). The
 skew of 0.71 ns is still over 0.6 ns. Of it, about 0.12 ns is the gate's own delay over a leaf buffer's, as the
 gated registers' median arrival (2.51 ns) shows against the free registers' (2.39 ns); the rest is spread
 within the tree (0.48 ns among the free registers alone). 3,184 clones cost about 98,000 um2 of cells, and

@@ -45,6 +45,7 @@ module twrx_adc_if (
 
     logic        read_side_ready;
     logic [3:0]  write_pointer;
+    logic [2:0]  write_gray_low;
     logic [3:0]  write_gray;
     logic [3:0]  write_pointer_next;
     logic [3:0]  read_gray_sync;
@@ -56,6 +57,7 @@ module twrx_adc_if (
     logic [17:0] entry [DEPTH];
 
     logic [3:0]  read_pointer;
+    logic [2:0]  read_gray_low;
     logic [3:0]  read_gray;
     logic [3:0]  read_pointer_next;
     logic [3:0]  write_gray_sync;
@@ -124,15 +126,18 @@ module twrx_adc_if (
     assign drop = captured & read_side_ready & full;
     assign write_pointer_next = write_pointer + 1'b1;
 
+    // A Gray code's MSB is the binary MSB, so each pointer registers only the three lower Gray bits.
+    assign write_gray = {write_pointer[3], write_gray_low};
+
     always_ff @(posedge adc_clk or negedge fifo_write_rst_n) begin
         if (!fifo_write_rst_n) begin
             write_pointer <= '0;
-            write_gray <= '0;
+            write_gray_low <= '0;
             gap_pending <= 1'b0;
             mark_pending <= 1'b0;
         end else if (write_enable) begin
             write_pointer <= write_pointer_next;
-            write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+            write_gray_low <= write_pointer_next[2:0] ^ write_pointer_next[3:1];
             gap_pending <= 1'b0;
             mark_pending <= 1'b0;
         end else if (drop) begin
@@ -175,13 +180,15 @@ module twrx_adc_if (
     assign sample_mark = head[16];
     assign read_pointer_next = read_pointer + 1'b1;
 
+    assign read_gray = {read_pointer[3], read_gray_low};
+
     always_ff @(posedge clk or negedge fifo_read_rst_n) begin
         if (!fifo_read_rst_n) begin
             read_pointer <= '0;
-            read_gray <= '0;
+            read_gray_low <= '0;
         end else if (sample_take) begin
             read_pointer <= read_pointer_next;
-            read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+            read_gray_low <= read_pointer_next[2:0] ^ read_pointer_next[3:1];
         end
     end
 

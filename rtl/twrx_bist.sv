@@ -51,7 +51,8 @@ module twrx_bist (
         EXIT
     } state_t;
 
-    state_t      state;
+    // The state keeps its binary code through synthesis, so that the netlist holds the same state register.
+    (* fsm_encoding = "none" *) state_t state;
     logic [3:0]  timer;
     logic [2:0]  element;
     logic        second_op;
@@ -114,7 +115,7 @@ module twrx_bist (
             second_op <= 1'b0;
             address_count <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 IDLE: begin
                     timer <= '0;
                     if (start) begin
@@ -160,6 +161,10 @@ module twrx_bist (
                     if (timer == EXIT_CYCLES) begin
                         state <= IDLE;
                     end
+                end
+                // The two codes that name no state lead back to IDLE.
+                default: begin
+                    state <= IDLE;
                 end
             endcase
         end
@@ -233,10 +238,8 @@ module twrx_bist (
             fail <= 1'b0;
             sram_fail <= '0;
             clear_history <= 1'b0;
-            clear_results <= 1'b0;
         end else begin
             clear_history <= 1'b0;
-            clear_results <= 1'b0;
             if (state == IDLE && start) begin
                 running <= 1'b1;
                 done <= 1'b0;
@@ -252,9 +255,11 @@ module twrx_bist (
                 done <= 1'b1;
                 fail <= |sram_fail;
                 clear_history <= 1'b1;
-                clear_results <= 1'b1;
             end
         end
     end
+
+    // The end of BIST clears the history and the result buffer in the same cycle, from one register.
+    assign clear_results = clear_history;
 
 endmodule

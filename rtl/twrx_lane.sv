@@ -651,7 +651,6 @@ module twrx_lane #(
         logic        ready_q;
         logic        fetch_second_q;
         logic        capture_due_q;
-        logic        capture_to_current_q;
         logic        pending_q;
         logic        overrun_flag_q;
         logic        latency_counting_q;
@@ -858,14 +857,12 @@ module twrx_lane #(
                 ready_q <= 1'b0;
                 fetch_second_q <= 1'b0;
                 capture_due_q <= 1'b0;
-                capture_to_current_q <= 1'b0;
             end else if (!enable_q[c]) begin
                 active_q <= 1'b0;
                 running_q <= 1'b0;
                 ready_q <= 1'b0;
                 fetch_second_q <= 1'b0;
                 capture_due_q <= 1'b0;
-                capture_to_current_q <= 1'b0;
             end else begin
                 if (select_nco[c] && init_n) begin
                     active_q <= 1'b1;
@@ -876,7 +873,6 @@ module twrx_lane #(
                 if (select_mix[c]) begin
                     fetch_second_q <= m_init;
                     capture_due_q <= fetch_issue;
-                    capture_to_current_q <= m_init;
                 end
                 if (select_mix[c] && capture_due_m && !capture_to_current_m) begin
                     ready_q <= 1'b1;
@@ -951,7 +947,9 @@ module twrx_lane #(
         assign ready[c] = ready_q;
         assign fetch_second[c] = fetch_second_q;
         assign capture_due[c] = capture_due_q;
-        assign capture_to_current[c] = capture_to_current_q;
+        // A capture after an initial mix goes to the current word, which the same register tells as it
+        // asks for the second word.
+        assign capture_to_current[c] = fetch_second_q;
         assign pending[c] = pending_q;
         assign overrun_flag[c] = overrun_flag_q;
         assign latency_value[c] = latency_value_q;
@@ -1047,7 +1045,6 @@ module twrx_lane #(
     logic        write_turn;
     logic        write_issue;
     logic        write_refuse;
-    logic        write_done_q;
     logic        write_dropped_q;
 
     assign write_accept = code_write && !write_pending_q && !write_wait_q;
@@ -1079,10 +1076,8 @@ module twrx_lane #(
         if (!rst_n) begin
             write_pending_q <= 1'b0;
             write_wait_q <= 1'b0;
-            write_done_q <= 1'b0;
             write_dropped_q <= 1'b0;
         end else begin
-            write_done_q <= write_issue;
             write_dropped_q <= write_refuse;
             if (write_accept) begin
                 write_pending_q <= code_word < CODE_WORDS;
@@ -1096,13 +1091,15 @@ module twrx_lane #(
         end
     end
 
-    assign code_write_done = write_done_q;
     assign code_write_dropped = write_dropped_q;
 
     // Code SRAM, driven from registers
     logic       sram_enable_q;
     logic       sram_write_q;
     logic [8:0] sram_address_q;
+
+    // A write is done in the cycle after it is issued, when the SRAM's write register holds it.
+    assign code_write_done = sram_write_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -115,7 +115,7 @@ module twrx_loop_engine #(
 
     // The station being served
     logic [8:0] station_select_q;
-    logic [3:0] station_number_q;
+    logic [2:0] station_number_q;
     logic [2:0] lane_select_q;
     logic [1:0] context_q;
     logic [3:0] chosen_number;
@@ -126,6 +126,11 @@ module twrx_loop_engine #(
             chosen_number |= 4'(s) & {4{chosen[s]}};
         end
     end
+
+    // Station 8 is the only one whose number has bit 3 set, so that bit is the select's bit 8 and has no
+    // register of its own.
+    logic [3:0] station_number;
+    assign station_number = {station_select_q[8], station_number_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,7 +146,7 @@ module twrx_loop_engine #(
             step_q <= 6'd1;
             above_last_q <= ~((chosen << 1) - 9'd1);
             station_select_q <= chosen;
-            station_number_q <= chosen_number;
+            station_number_q <= chosen_number[2:0];
             lane_select_q <= {|chosen[8:6], |chosen[5:3], |chosen[2:0]};
             context_q <= {chosen[2] | chosen[5] | chosen[8], chosen[1] | chosen[4] | chosen[7]};
         end else if (service_end) begin
@@ -157,23 +162,19 @@ module twrx_loop_engine #(
     endfunction
 
     // Take pulse to the lane
+    // The context goes with it from the served station's context register, which loads in the same cycle.
     logic [2:0] take_q;
-    logic [1:0] take_context_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             take_q <= '0;
-            take_context_q <= '0;
         end else begin
             take_q <= arbitrate ? {|chosen[8:6], |chosen[5:3], |chosen[2:0]} : 3'b000;
-            if (arbitrate) begin
-                take_context_q <= {chosen[2] | chosen[5] | chosen[8], chosen[1] | chosen[4] | chosen[7]};
-            end
         end
     end
 
     assign dump_take = take_q;
-    assign dump_context = take_context_q;
+    assign dump_context = context_q;
 
     // A station starts afresh after enable, and its history also after reset or BIST. The SRAM
     // words of the loop state are overwritten by BIST too, so the end of BIST restarts both.
@@ -399,7 +400,7 @@ module twrx_loop_engine #(
     logic [24:0]        envelope;
     logic [24:0]        envelope_q;
     logic [24:0]        early_envelope_q;
-    logic signed [26:0] code_error_q;
+    logic signed [25:0] code_error_q;
 
     always_comb begin
         if (magnitude_i_q >= magnitude_q_q) begin
@@ -450,7 +451,7 @@ module twrx_loop_engine #(
                 early_envelope_q <= envelope_q;
             end
             if (at(STEP_DISCRIMINATE)) begin
-                code_error_q <= 27'(early_envelope_q) - 27'(envelope_q);
+                code_error_q <= 26'(early_envelope_q) - 26'(envelope_q);
             end
         end
     end
@@ -909,24 +910,33 @@ module twrx_loop_engine #(
         end
     end
 
+    // The far end: one write, address and data register for all three SRAMs, since copies of equal
+    // registers are merged by synthesis, and an enable and a read-data register for each SRAM.
+    logic        remote_write_q;
+    logic [8:0]  remote_address_q;
+    logic [63:0] remote_data_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remote_write_q <= 1'b0;
+            remote_address_q <= '0;
+            remote_data_q <= '0;
+        end else begin
+            remote_write_q <= history_write_q;
+            remote_address_q <= history_address_q;
+            remote_data_q <= history_data_q;
+        end
+    end
+
     for (genvar l = 0; l < 3; l++) begin : g_history
-        logic        remote_enable_q;
-        logic        remote_write_q;
-        logic [8:0]  remote_address_q;
-        logic [63:0] remote_data_q;
+        logic remote_enable_q;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 remote_enable_q <= 1'b0;
-                remote_write_q <= 1'b0;
-                remote_address_q <= '0;
-                remote_data_q <= '0;
                 history_return_q[l] <= '0;
             end else begin
                 remote_enable_q <= history_enable_q[l];
-                remote_write_q <= history_write_q;
-                remote_address_q <= history_address_q;
-                remote_data_q <= history_data_q;
                 history_return_q[l] <= history_read_data[l];
             end
         end
@@ -937,9 +947,9 @@ module twrx_loop_engine #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .enable       (g_history[0].remote_enable_q),
-        .write        (g_history[0].remote_write_q),
-        .address      (g_history[0].remote_address_q),
-        .write_data   (g_history[0].remote_data_q),
+        .write        (remote_write_q),
+        .address      (remote_address_q),
+        .write_data   (remote_data_q),
         .read_data    (history_read_data[0]),
         .bist_command (bist_command),
         .bist_result  (bist_result[1:0])
@@ -950,9 +960,9 @@ module twrx_loop_engine #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .enable       (g_history[1].remote_enable_q),
-        .write        (g_history[1].remote_write_q),
-        .address      (g_history[1].remote_address_q),
-        .write_data   (g_history[1].remote_data_q),
+        .write        (remote_write_q),
+        .address      (remote_address_q),
+        .write_data   (remote_data_q),
         .read_data    (history_read_data[1]),
         .bist_command (bist_command),
         .bist_result  (bist_result[3:2])
@@ -963,9 +973,9 @@ module twrx_loop_engine #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .enable       (g_history[2].remote_enable_q),
-        .write        (g_history[2].remote_write_q),
-        .address      (g_history[2].remote_address_q),
-        .write_data   (g_history[2].remote_data_q),
+        .write        (remote_write_q),
+        .address      (remote_address_q),
+        .write_data   (remote_data_q),
         .read_data    (history_read_data[2]),
         .bist_command (bist_command),
         .bist_result  (bist_result[5:4])
@@ -997,7 +1007,7 @@ module twrx_loop_engine #(
                 error_q <= discriminator;
             end
             if (service_end) begin
-                record_station_q <= station_number_q;
+                record_station_q <= station_number;
             end
         end
     end

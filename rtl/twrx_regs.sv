@@ -100,7 +100,8 @@ module twrx_regs (
         ANSWER
     } state_t;
 
-    state_t      state;
+    // The state keeps its binary code through synthesis, so that the netlist holds the same state register.
+    (* fsm_encoding = "none" *) state_t state;
     logic        request_sync;
     logic        request_seen_low;
     logic        access_write;
@@ -293,7 +294,7 @@ module twrx_regs (
             answer_refused <= 1'b0;
             answer_data <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 IDLE: begin
                     if (request_sync && request_seen_low) begin
                         state <= SELECT;
@@ -333,6 +334,10 @@ module twrx_regs (
                         acknowledge <= 1'b0;
                         state <= IDLE;
                     end
+                end
+                // The two codes that name no state lead back to IDLE.
+                default: begin
+                    state <= IDLE;
                 end
             endcase
         end

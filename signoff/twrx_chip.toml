@@ -112,10 +112,10 @@ from = ["pps"]
 to = ["u_core.u_adc.u_pps_sync.stage1"]
 reason = "1PPS is asynchronous and is synchronized in the sample domain"
 
-# Synthesis merges each pointer's Gray MSB with its binary MSB, which is the same bit.
+# Each pointer's Gray MSB is its binary MSB, and only the three lower Gray bits have registers of their own.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_adc.write_gray", "u_core.u_adc.write_pointer[3]", "u_core.u_adc.read_gray", "u_core.u_adc.read_pointer[3]"]
+from = ["u_core.u_adc.write_gray_low", "u_core.u_adc.write_pointer[3]", "u_core.u_adc.read_gray_low", "u_core.u_adc.read_pointer[3]"]
 reason = "sample FIFO Gray pointers, each through its own two-flop synchronizer"
 
 [[crossing]]

@@ -80,7 +80,7 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 1.667]
+input_ns = [0.0, 1.6666]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en", "adc_data*", "ring_frame", "ring_sdi"]

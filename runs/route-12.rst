@@ -48,9 +48,11 @@ Most of the early violations were Metal2 shorts (14,219 after iteration 1) and M
 look for a setting between 0.3 and 0.65 on Metal2 that keeps the channel open. Antenna repair after routing
 found 102 violations, then 10, then one in each of three more rounds, each round routed again.
 
-At the time of this record the run was in its last round of antenna repair after detailed routing, with no
-routing violations left; the fill cells, the final report, the stream-out with seal ring and fill, and the
-whole sign-off run on it had not been made. They are the next work, from this database.
+When this record was first made the run was in its last round of antenna repair. The process ended with the
+session; detailed routing was run again from grt-12's database with the same settings and eight threads. It
+again reached no violations, its five antenna rounds again found 102, 10, 1, 1 and 1 violations, and the last
+one (net9620) stayed. Fill cells, the final report and the GDS followed, and the whole sign-off run on it is
+recorded in runs/signoff-12.rst.
 
 Clock tree
 ----------

@@ -16,4 +16,7 @@ grt-11,2026-12-21,uncommitted,global_route,,,,6678,,4545083,,,stopped after 25 o
 place-12,2026-12-21,b6941c4,detail_place,-0.53,-43.36,-0.70,,,4545083,,,result SRAM on the row grid; placement repair without a pass limit; worst paths a CORDIC stage sign and the ADC slot phase into the time base
 cts-12,2026-12-21,b6941c4,cts,0.00,0.00,0.05,,,4545083,,,200 um between trunk buffers; flow SDC met after repair on placement parasitics; clk insertion 3.67 ns and skew 1.17 ns at slow (placement parasitics)
 grt-12,2026-12-21,9e5f37f,global_route,-0.61,-5.5,-0.16,0,,4545083,,,Metal2 and Metal3 at 70% and Metal4 and Metal5 at 85%; no overflow; 9.15 m of wire; repair at global route took 36 minutes; figures are the flow SDC's
-route-12,2026-12-21,9e5f37f,detail_route,,,,0,0,4545083,,,detailed routing of grt-12 reached no violations in its fifth iteration (84 min); antenna repair rounds found 102, 10, 1, 1 and 1 violations; final report and GDS not reached at the time of the record
+route-12,2026-12-21,9e5f37f,detail_route,,,,0,0,4545083,,,detailed routing of grt-12 reached no violations in its fifth iteration (84 min); antenna repair rounds found 102, 10, 1, 1 and 1 violations and left one; rerun from grt-12 to the GDS on 2026-12-21 (4a91950 and 9a6bba1)
+signoff-12,2026-12-21,9a6bba1,signoff,-3.61,-1982,-1.62,0,,4545083,,,whole sign-off run on route-12: setup -3.61 ns (func and bist at slow) and hold -1.62 ns (shift at slow) on extracted parasitics; recovery -0.52 ns; one antenna; VDD drop 19.8 mV at 101 mW; skew 1.70 ns and insertion 3.97 ns at slow (clock_report.tcl)
+trials-12,2026-12-21,08ec9cf,cts,,,,,,4545083,,,clock tree trials on place-12: gate clones and a 400 um trunk gave skew 0.71 ns and insertion 2.85 ns at slow on placement parasitics; grid trials g1 to g3
+grt-13,2026-12-21,08ec9cf,global_route,0.051,0.0,-0.962,6334,,4545083,,,gate clones and the single grid; setup met and hold -0.96 ns (scan shift into the ring domain) after the tree on the flow SDC; stopped after 15 congestion iterations, the grid's wide via stacks having taken 13% of Metal2 and Metal4

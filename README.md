@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is the die of run route-12 after global routing (9e5f37f), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds its congestion map and an IR map of our own.
+The picture is the routed die of run route-12 (layout of 4a91950, GDS of 9a6bba1), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds its congestion map and the sign-off drop check's IR map.
 
-**Status: not signed off.** The RTL, model and bench are complete and pass the function checks. The die has been placed, given its clock tree and globally routed without overflow (route-12); detailed routing reached no violations and was in its antenna repair rounds when this record was made, so no GDS has been signed off and the whole `signoff` run on the routed die is still to be made. The open items stand in signoff/pending with their figures: placed timing misses the trial netlist's target by 0.11 ns, and the clock tree and the power grid miss their targets as the table shows.
+**Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst), and ended SIGNOFF FAIL. Function and logic pass but for the register comparison with the RTL (rtl); placement, macros, grid, parasitics, corners, power, constraints and exceptions pass; timing, electrical rules, clocks, the drop, one antenna and the top-layer rule fail, as the table shows, and each miss stands in signoff/pending with its figure. Since that run the RTL has lost its equal registers (ee86029), the clock tree clones its clock gates by region, and the power grid is one grid with narrow via stacks; these were judged on trials and at global routing (runs/trials-12.rst, runs/grt-13.rst), not yet on a routed die. RTL freeze is not declared: the register comparison still fails on 661 next states of the loop engine's datapath, and the cause is open.
 
 ## Targets and results
 
@@ -14,26 +14,32 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,699 in the flow's synthesis (76,765 logic cells), 14,551 registers | runs/synthesis.rst (5a3afce), signoff size (a853e59) |
-| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff bench, `virus` (a853e59) |
-| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff bench, `track` (a853e59) |
-| bench | every run passes | 11 of 11 runs, 16 of 16 items | signoff bench (a853e59) |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%) | signoff mutants (a853e59) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | signoff coverage (a853e59) |
+| cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,699 in the flow's synthesis (76,765 logic cells), 14,551 registers; 81,040 on the RTL of ee86029 | runs/synthesis.rst (5a3afce), signoff size (a853e59, ee86029) |
+| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff bench, `virus` (signoff-12) |
+| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff bench, `track` (signoff-12) |
+| bench | every run passes | 11 of 11 runs, 16 of 16 items | signoff-12; also on ee86029 |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%) | signoff-12; the same four survivors on ee86029 |
+| coverage | 90% of lines and branches | passes | signoff-12; also on ee86029 |
+| netlist simulation | the bench on the synthesized and final netlists | passes, 22 of 22 items, `bist` included, so BIST passes on all seven SRAMs | signoff-12 gatesim; also on the synthesis of ee86029 |
+| netlist against RTL | equal | equiv passes; rtl fails: 175 registers without a partner, 973 next states unproved on route-12; 0 and 661 on the synthesis of ee86029 | signoff-12; runs/signoff-12.rst |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | missed: -0.53 ns (TNS -43.4 ns) | place-12 (b6941c4); signoff/pending |
-| setup and hold after the tree, flow SDC | met | met (0.00 ns setup, 0.05 ns hold) on placement parasitics | cts-12 (b6941c4) |
-| global routing | no overflow | none; 9.15 m of wire | grt-12 (9e5f37f) |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.17 ns and 3.67 ns at slow on placement parasitics | cts-12, clock_report.tcl |
-| SRAM clocks before their read-data registers | every SRAM | met, by 0.37 to 0.76 ns at slow | cts-12, clock_report.tcl |
-| static IR drop | 24 mV per rail at 1.25 x power-virus power | not run by sign-off; our own estimate with every net at activity 0.5 (0.42 W) reads 87 mV on VDD and 44 mV on VSS, over the limit, worst in the lanes' bands | ir_map.tcl on grt-12 (9e5f37f) |
-| DC current density | under 70% of the limit at 1.25 x | not run on sign-off's currents; on our own drop analysis of cts-11 Metal1 rails reach 460% of the allowance where the lanes' grid meets the core grid | current_density.py on cts-11 |
-| derated timing | met with each clock cell derated by its own drop | not run on the routed die; slopes characterized (0.19%/mV for buffers at slow) | supply_slopes.py |
-| BIST on the final netlist | passes on all seven SRAMs | not run (no final netlist yet); passes on the RTL and, in the four-state check, BIST ends with done and no fail on the placed netlist | bench `bist`; `make xprop` |
-| four-state reset check | no control output unknown after reset | passes in func and bist (placed netlist) | `make xprop` on place-11's netlist (b6941c4) |
-| scan chains | four, lengths within one | 4 x 3,637 flops, shift passes (placed netlist) | `make scan-sim` on place-11's netlist (b6941c4) |
-| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff crossings on cts-11 (ba0cfc9) |
-| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff --early in CI |
+| setup and hold, routed, every mode and corner | met | missed: setup -3.61 ns (func, bist, slow), recovery -0.52 ns, hold -0.28 ns (func, fast), hold -1.62 ns (shift, slow, from scan_en) | signoff-12 |
+| electrical rules | slew, capacitance, fanout | missed: 606 slew pins at slow (5.14 ns worst), scan_out pads at 12 pF, 17 clock drivers over fanout 8 | signoff-12 |
+| global routing | no overflow | none; 9.15 m of wire | grt-12 (9e5f37f); grt-13 overflowed and was stopped (runs/grt-13.rst) |
+| detailed routing, DRC of the router | clean | no violations; one antenna left (net9620, ratio 345 against 200) | route-12, signoff-12 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast); the gate clones read 0.71 and 2.85 ns in a trial on placement parasitics | signoff-12 with clock_report.tcl; trials-12 |
+| SRAM clocks before their read-data registers | every SRAM | met, by 0.29 ns (slow), 0.12 ns (typical), 0.03 ns (fast) | signoff-12 with clock_report.tcl |
+| power | on the power-virus window | 101 mW | signoff-12 power |
+| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | missed on VDD: 19.8 mV (1.65%); VSS passes; the next grid estimates 18.2 mV at four times that power | signoff-12 ir; trials-12 |
+| DC current density | under 70% of the limit at 1.25 x | missed: Metal1 rails at 211% (VDD) and 153% (VSS) at the lanes' grid regions; every other layer under 18% | current_density.py on signoff-12 |
+| derated timing | met with each clock cell derated by its own drop | missed, following the timing misses (setup -3.62 ns, shift hold -1.76 ns at slow) | derated_timing.tcl on signoff-12 |
+| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on route-12 |
+| scan chains | four, lengths within one | 4 x 3,637 flops, shift passes on the final netlist | `make scan-sim` on route-12 |
+| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-12 |
+| constraints | sdc, constrained and exceptions clean in every mode | constrained and exceptions pass; sdc missed the scan inputs' 1.667 ns budget by the SDC's 1.6666 ns, since set to 1.6666 ns in the configuration | signoff-12 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
+| RTL freeze | declared, with the measured cell area | not declared: the register comparison fails (above) | |
 
 ## Tools
 
@@ -47,7 +53,7 @@ CI runs `.ci/run`, which runs
 
 That is, side by side: the model's self-checks and `signoff run signoff/twrx_chip.toml --only lock,design,bench,coverage,mutants`; and the flow through global placement with its constraint, supply and macro checks in every mode, `signoff run --early` on the placed database, and the floorplan check (`tests/check_floorplan.tcl`) on the placed database and on a database broken on purpose, where it must fail.
 
-Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/`), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check and the scan shift, each with its bad case), and `make pictures` (layout, IR map and congestion map for runs/).
+Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/`), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check and the scan shift, each with its bad case), `make pictures` (layout, IR map and congestion map for runs/), and `scripts/path_excerpts.py` (the worst setup and hold path of each mode from a sign-off run's reports, for runs/).
 
 ## Layout of the repository
 

@@ -3,7 +3,7 @@ signoff-12: the whole sign-off run on route-12
 
 The first whole run of ``signoff run signoff/twrx_chip.toml -j 12 --record`` on a routed, filled and sealed
 die: route-12, laid out by the flow of 4a91950 (place-12, cts-12, grt-12) and streamed with the fill of
-9a6bba1, run in func, shift and bist at the slow, typical and fast corners. It ended SIGNOFF FAIL. The
+9a6bba1, run in func, shift and bist at the slow, typical and fast corners. Failing checks make it a SIGNOFF FAIL; when this record was made its last DRC parts were still running. The
 figures below are the run's own lines; signoff/pending lists each miss. The own checks ran on the run's
 database, parasitics and drop files afterwards (``make own-checks`` targets, the same day).
 
@@ -20,6 +20,11 @@ Layout
   Metal5, each at its bond pad, where the die's port pin is on TopMetal2. No signal wire runs above Metal5;
   the configuration's ``top_layer`` counts ports, and the bond pads carry them (signoff/pending).
 - antenna: net9620 on Metal3 at u_core/u_engine/u_history1/u_collar/command[0], ratio 344.95 against 200.
+- lvs passes, 25 of 25 items, with the SRAMs, bond pads, corner and filler pad cells as black boxes.
+- drc: the kit's density deck fails, since the fill left Metal2 short: global Metal2 density under 35%
+  (M2.j) and ten 800 x 800 um windows of the core under 25% Metal2 and Metal2 fill (M2Fil.h). Three of the six
+  parts of the main deck had finished with no errors when this record was made (after 28 to 47 minutes
+  each); the other three were still running after 75 minutes. The run's verdict line was not yet written.
 
 Function and logic
 ------------------

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is the routed die of run route-12 (layout of 4a91950, GDS of 9a6bba1), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds its congestion map and the sign-off drop check's IR map.
 
-**Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst), and ended SIGNOFF FAIL. Function and logic pass but for the register comparison with the RTL (rtl); placement, macros, grid, parasitics, corners, power, constraints and exceptions pass; timing, electrical rules, clocks, the drop, one antenna and the top-layer rule fail, as the table shows, and each miss stands in signoff/pending with its figure. Since that run the RTL has lost its equal registers (ee86029), the clock tree clones its clock gates by region, and the power grid is one grid with narrow via stacks; these were judged on trials and at global routing (runs/trials-12.rst, runs/grt-13.rst), not yet on a routed die. RTL freeze is not declared: the register comparison still fails on 661 next states of the loop engine's datapath, and the cause is open.
+**Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst); its failing checks make it a SIGNOFF FAIL, and three parts of its DRC were still running when this was written. Function and logic pass but for the register comparison with the RTL (rtl); placement, macros, grid, parasitics, corners, power, LVS, constraints and exceptions pass; timing, electrical rules, clocks, the drop, Metal2 density, one antenna and the top-layer rule fail, as the table shows, and each miss stands in signoff/pending with its figure. Since that run the RTL has lost its equal registers (ee86029), the clock tree clones its clock gates by region, and the power grid is one grid with narrow via stacks; these were judged on trials and at global routing (runs/trials-12.rst, runs/grt-13.rst), not yet on a routed die. RTL freeze is not declared: the register comparison still fails on 661 next states of the loop engine's datapath, and the cause is open.
 
 ## Targets and results
 
@@ -27,6 +27,8 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | electrical rules | slew, capacitance, fanout | missed: 606 slew pins at slow (5.14 ns worst), scan_out pads at 12 pF, 17 clock drivers over fanout 8 | signoff-12 |
 | global routing | no overflow | none; 9.15 m of wire | grt-12 (9e5f37f); grt-13 overflowed and was stopped (runs/grt-13.rst) |
 | detailed routing, DRC of the router | clean | no violations; one antenna left (net9620, ratio 345 against 200) | route-12, signoff-12 |
+| LVS | clean | passes, 25 of 25 items | signoff-12 lvs |
+| DRC of the kit's decks | clean | missed: the density deck finds Metal2 under 35% over the die and under 25% in ten 800 um windows; three of the six parts of the main deck clean, three still running when this was written | signoff-12 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast); the gate clones read 0.71 and 2.85 ns in a trial on placement parasitics | signoff-12 with clock_report.tcl; trials-12 |
 | SRAM clocks before their read-data registers | every SRAM | met, by 0.29 ns (slow), 0.12 ns (typical), 0.03 ns (fast) | signoff-12 with clock_report.tcl |
@@ -39,7 +41,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-12 |
 | constraints | sdc, constrained and exceptions clean in every mode | constrained and exceptions pass; sdc missed the scan inputs' 1.667 ns budget by the SDC's 1.6666 ns, since set to 1.6666 ns in the configuration | signoff-12 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
-| RTL freeze | declared, with the measured cell area | not declared: the register comparison fails (above) | |
+| RTL freeze | declared, with the measured cell area | not declared: the register comparison fails (above); the synthesis of ee86029 has 1,278,796 um2 of cells and 993,795 um2 of SRAMs, the same core side of 2,131.92 um at 52% | synthesis of ee86029 |
 
 ## Tools
 

@@ -3,9 +3,10 @@ signoff-12: the whole sign-off run on route-12
 
 The first whole run of ``signoff run signoff/twrx_chip.toml -j 12 --record`` on a routed, filled and sealed
 die: route-12, laid out by the flow of 4a91950 (place-12, cts-12, grt-12) and streamed with the fill of
-9a6bba1, run in func, shift and bist at the slow, typical and fast corners. Failing checks make it a SIGNOFF FAIL; when this record was made its last DRC parts were still running. The
-figures below are the run's own lines; signoff/pending lists each miss. The own checks ran on the run's
-database, parasitics and drop files afterwards (``make own-checks`` targets, the same day).
+9a6bba1, run in func, shift and bist at the slow, typical and fast corners. Failing checks make it a SIGNOFF
+FAIL; when this record was made its last DRC parts were still running. The figures below are the run's own
+lines; signoff/pending lists each miss. The own checks ran on the run's database, parasitics and drop files
+afterwards (``make own-checks`` targets, the same day).
 
 Layout
 ------

@@ -23,9 +23,11 @@ Layout
 - antenna: net9620 on Metal3 at u_core/u_engine/u_history1/u_collar/command[0], ratio 344.95 against 200.
 - lvs passes, 25 of 25 items, with the SRAMs, bond pads, corner and filler pad cells as black boxes.
 - drc: the kit's density deck fails, since the fill left Metal2 short: global Metal2 density under 35%
-  (M2.j) and ten 800 x 800 um windows of the core under 25% Metal2 and Metal2 fill (M2Fil.h). Three of the six
-  parts of the main deck had finished with no errors when this record was made (after 28 to 47 minutes
-  each); the other three were still running after 75 minutes. The run's verdict line was not yet written.
+  (M2.j) and ten 800 x 800 um windows of the core under 25% Metal2 and Metal2 fill (M2Fil.h). Of the six
+  parts of the main deck, three finished with no errors (after 28 to 47 minutes each), and one found 98 fill
+  spacing errors (59 on Metal2, 20 on Metal3, 17 on Metal4, 2 on Metal5: fill shapes 0.26 um apart where
+  0.42 um is the minimum, from scripts/fill.py); the other two were still running after 95 minutes, and the
+  run's verdict line was not yet written.
 
 Function and logic
 ------------------

@@ -28,7 +28,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | global routing | no overflow | none; 9.15 m of wire | grt-12 (9e5f37f); grt-13 overflowed and was stopped (runs/grt-13.rst) |
 | detailed routing, DRC of the router | clean | no violations; one antenna left (net9620, ratio 345 against 200) | route-12, signoff-12 |
 | LVS | clean | passes, 25 of 25 items | signoff-12 lvs |
-| DRC of the kit's decks | clean | missed: the density deck finds Metal2 under 35% over the die and under 25% in ten 800 um windows; three of the six parts of the main deck clean, three still running when this was written | signoff-12 drc |
+| DRC of the kit's decks | clean | missed: the density deck finds Metal2 under 35% over the die and under 25% in ten 800 um windows; 98 fill-to-fill spacing errors on Metal2 to Metal5; three of the six parts of the main deck clean, two still running when this was written | signoff-12 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast); the gate clones read 0.71 and 2.85 ns in a trial on placement parasitics | signoff-12 with clock_report.tcl; trials-12 |
 | SRAM clocks before their read-data registers | every SRAM | met, by 0.29 ns (slow), 0.12 ns (typical), 0.03 ns (fast) | signoff-12 with clock_report.tcl |

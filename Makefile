@@ -17,6 +17,7 @@ include flow/pictures.mk
 # model and vectors
 vectors:
 	$(PYTHON) model/gen_vectors.py
+	$(PYTHON) tests/cases/gen_codewrap.py
 
 model-test:
 	$(PYTHON) model/test_model.py

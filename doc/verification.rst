@@ -85,6 +85,11 @@ Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is mar
      - 144
      - all nine, period 128
      - a repeating input that fills the result buffer in one pass
+   * - ``codewrap``
+     - 928
+     - 7
+     - 6, closed loop
+     - ``CODE_FREQ`` at its largest legal value, ``0x7FFF_FFFF``, with the received code half a chip ahead of the replica, so the engine's code word passes 2\ :sup:`31` and then stays near it on either side (five of the seven words have bit 31 set); written by ``tests/cases/gen_codewrap.py``, which also checks that a lane dropping bit 31 of the word would give other records
 
 In a run marked with passes, the samples file is one period of a repeating input with a mark on its first line. A station enabled by the setup list starts at the next mark, so after any reset the bench can write the setup list again and expect the records to repeat the list from its beginning, with the same second counts.
 
@@ -120,7 +125,7 @@ Simulating the die at about 35,000 core cycles a second, the bench cannot read e
    * - run
      - what it checks
    * - ``track``
-     - two stations in closed loop (lanes 0 and 1) whose services never meet, against the model; reads ``LATENCY`` and prints ``FIGURE loop_latency_cycles``
+     - two stations in closed loop (lanes 0 and 1) whose services never meet, against the model; reads ``LATENCY`` and prints ``FIGURE loop_latency_cycles``; then, after ``rst_n``, the ``codewrap`` vectors on lane 2, with every record compared, so that a code NCO word of 2\ :sup:`31` or more, which only the loop can give, is checked at the ports
    * - ``virus``
      - the power-virus workload: nine stations, full-scale input with every bit toggling, period 128, the largest code rate, the result buffer read continuously; prints ``FIGURE sample_rate_msps`` from the records' sample indices against the ADC time, and the window of the toggling input for the power check
    * - ``bist``

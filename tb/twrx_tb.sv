@@ -1099,7 +1099,7 @@ module twrx_tb;
 
   // Closed loops: station 4 from the first mark, and station 1 of lane 0 from the second, just after the
   // first pause. That pause passes over the records waiting, and the second reads the oldest, from both
-  // stations.
+  // stations. Then, after rst_n, station 6 of lane 2 alone, whose code loop carries its word past 2^31.
   task automatic run_track();
     logic [31:0] value;
     int count;
@@ -1126,6 +1126,17 @@ module twrx_tb;
     check_status_clean(ERROR_FLAGS);
     check_latency(value);
     $display("FIGURE loop_latency_cycles %0d", value);
+
+    // Code word past 2^31, every record compared
+    die_reset(1'b1);
+    source_mode = SOURCE_IDLE;
+    adc_hold = 1'b0;
+    repeat (20) @(posedge adc_clk);
+    load_vectors("codewrap");
+    setup_pass();
+    run_pass(expected_count);
+    check_status_clean(ERROR_FLAGS);
+    check_latency(value);
   endtask
 
   // Power-virus workload

@@ -44,8 +44,10 @@ set_max_delay -ignore_clock_latency 8.0 -from $test_inputs
 # bist_en also selects scan_out between the chain ends and the BIST status, a level behind a slow pad. The
 # path ends at the bond pad that the floorplan adds, so it is named through the output pads' core pins.
 set_max_delay -ignore_clock_latency 40.0 -from $test_inputs -through [get_pins u_pad_scan_out*/c2p]
-# Static test pins have no hold relation to any clock.
-set_false_path -hold -from $test_inputs
+# test_mode and bist_en are static, so they have no hold relation to any clock. scan_en keeps its hold check
+# from the zero input delay, because the tester may switch it right after a shift edge, and the SCE pins sit
+# a clock tree's insertion after the pad.
+set_false_path -hold -from [get_ports {test_mode bist_en}]
 
 # Scan outputs
 # Shift runs at 50 ns and outside shift scan_out carries levels, so the flow gives the chain ends the same bound

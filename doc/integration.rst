@@ -8,7 +8,7 @@ Pads and supplies
 
 The die has 60 pads, 15 a side: 28 signal pads, six VDD/VSS pairs for the 1.2 V core and 20 IOVDD/IOVSS pads for the 3.3 V I/O ring. The ADC bus is on the west side, ``clk``, ``rst_n`` and ``pps`` in the middle of the south side, the register ring and ``scan_out`` on the east side, and ``test_mode``, ``scan_en``, ``bist_en`` and ``scan_in`` on the north side. The pad order is in the floorplan script and in the document *Kalgoorlie-TWRX specification*. The core supply enters only on the west and south sides and on the west half of the north and the south half of the east side; the three pads of the north and east sides nearest the process monitor's corner are I/O supplies.
 
-Outputs use the 4 mA pad. The timing assumes a load of 8 pF on ``ring_sdo`` and ``ring_irq`` and 12 pF on ``scan_out`` (a tester channel), and inputs driven by a source at least as strong as the kit's ``sg13g2_buf_8``.
+``ring_sdo`` and ``ring_irq`` use the 4 mA pad and ``scan_out`` the 16 mA pad. The timing assumes a load of 8 pF on ``ring_sdo`` and ``ring_irq`` and 12 pF on ``scan_out`` (a tester channel), and inputs driven by a source at least as strong as the kit's ``sg13g2_buf_8``.
 
 Clocks
 ------

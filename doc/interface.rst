@@ -6,7 +6,7 @@ This document gives everything that can be seen at the ports of Kalgoorlie-TWRX 
 Ports
 -----
 
-Every signal port goes through a pad of the ring. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut4mA``.
+Every signal port goes through a pad of the ring. Inputs use ``sg13g2_IOPadIn``. ``ring_sdo`` and ``ring_irq`` use ``sg13g2_IOPadOut4mA``, and ``scan_out[3:0]`` the stronger ``sg13g2_IOPadOut16mA``, whose delay tables reach the tester's 12 pF.
 
 .. list-table::
    :header-rows: 1

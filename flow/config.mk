@@ -66,6 +66,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Repair
+# Sign-off's extraction gave long signal wires about half as much capacitance again as the platform's wire
+# model, and vias ten times its resistance, so weak cells that met the slew limit on estimates missed it by up
+# to 2.6 ns once routed (runs/signoff-12.rst). Repair therefore aims well inside the slew and load limits.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100

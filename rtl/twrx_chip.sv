@@ -148,22 +148,22 @@ module twrx_chip (
         .c2p (core_ring_irq)
     );
 
-    sg13g2_IOPadOut4mA u_pad_scan_out0 (
+    sg13g2_IOPadOut16mA u_pad_scan_out0 (
         .pad (scan_out[0]),
         .c2p (core_scan_out[0])
     );
 
-    sg13g2_IOPadOut4mA u_pad_scan_out1 (
+    sg13g2_IOPadOut16mA u_pad_scan_out1 (
         .pad (scan_out[1]),
         .c2p (core_scan_out[1])
     );
 
-    sg13g2_IOPadOut4mA u_pad_scan_out2 (
+    sg13g2_IOPadOut16mA u_pad_scan_out2 (
         .pad (scan_out[2]),
         .c2p (core_scan_out[2])
     );
 
-    sg13g2_IOPadOut4mA u_pad_scan_out3 (
+    sg13g2_IOPadOut16mA u_pad_scan_out3 (
         .pad (scan_out[3]),
         .c2p (core_scan_out[3])
     );

@@ -101,14 +101,14 @@ module twrx_loop_engine #(
 
     // Round-robin arbiter, starting after the station served last
     logic [8:0] candidates;
-    logic [8:0] above_last_q;
+    logic [8:0] above_last;
     logic [8:0] upper;
     logic [8:0] ordered;
     logic [8:0] chosen;
     logic       arbitrate;
 
     assign candidates = dump_pending & station_enable;
-    assign upper = candidates & above_last_q;
+    assign upper = candidates & above_last;
     assign ordered = (|upper) ? upper : candidates;
     assign chosen = ordered & (~ordered + 9'd1);
     assign arbitrate = !service_q && |candidates;
@@ -119,6 +119,10 @@ module twrx_loop_engine #(
     logic [2:0] lane_select_q;
     logic [1:0] context_q;
     logic [3:0] chosen_number;
+
+    // Stations above the one served last, decoded from its select. A register of its own would load the
+    // same function of chosen as the select and lane registers, and synthesis would merge it into them.
+    assign above_last = ~((station_select_q << 1) - 9'd1);
 
     always_comb begin
         chosen_number = '0;
@@ -136,7 +140,6 @@ module twrx_loop_engine #(
         if (!rst_n) begin
             service_q <= 1'b0;
             step_q <= '0;
-            above_last_q <= '0;
             station_select_q <= '0;
             station_number_q <= '0;
             lane_select_q <= '0;
@@ -144,7 +147,6 @@ module twrx_loop_engine #(
         end else if (arbitrate) begin
             service_q <= 1'b1;
             step_q <= 6'd1;
-            above_last_q <= ~((chosen << 1) - 9'd1);
             station_select_q <= chosen;
             station_number_q <= chosen_number[2:0];
             lane_select_q <= {|chosen[8:6], |chosen[5:3], |chosen[2:0]};

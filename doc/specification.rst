@@ -202,11 +202,11 @@ Every register is on one of four scan chains, whose lengths differ by at most on
 Floorplan
 ---------
 
-The die is square, with 15 pads a side in the order of the pad table below, a seal ring and fill. The core is square too, and its side follows from a starting utilization of 52%, counted as the synthesized cells (without ABC's buffers) plus the seven SRAMs, over the core less the 400 x 400 um keep-out. With the synthesis of place-08 (1,279,301 um2 of cells and 993,795 um2 of SRAMs) that is
+The die is square, with 15 pads a side in the order of the pad table below, a seal ring and fill. The core is square too, and its side follows from a starting utilization of 52%, counted as the synthesized cells (without ABC's buffers) plus the seven SRAMs, over the core less the 400 x 400 um keep-out. At RTL freeze (commit 864a420) the synthesis has 1,278,602 um2 of cells and the SRAMs take 993,795 um2, so
 
-   core area = (1,279,301 + 993,795) / 0.52 + 400 x 400 = 4,531,338 um2,
+   core area = (1,278,602 + 993,795) / 0.52 + 400 x 400 = 4,529,994 um2,
 
-a side of 2,128.7 um, rounded up to whole rows of 3.78 um: 2,131.92 um. Each side of the die adds the seal-ring offset and bond pad (140 um), the pad cells (180 um) and a band of 35 um for the core ring, so the die is 2,131.92 + 2 x 355 = 2,841.92 um square. The floorplan script repeats this derivation from the synthesized netlist of each run, and fixes the side at RTL freeze.
+a side of 2,128.4 um, rounded up to whole rows of 3.78 um: 2,131.92 um. Each side of the die adds the seal-ring offset and bond pad (140 um), the pad cells (180 um) and a band of 35 um for the core ring, so the die is 2,131.92 + 2 x 355 = 2,841.92 um square. The floorplan script repeats this derivation from the synthesized netlist of each run. The RTL is frozen at 864a420, so from there on the side stays 2,131.92 um, and an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

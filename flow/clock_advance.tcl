@@ -48,3 +48,137 @@ proc twrx_advance_sram_clocks {} {
   }
   puts "SRAM clock: $moved pins moved one buffer earlier"
 }
+
+# Test clocks through the clock muxes
+# In test mode each clock mux passes clk from a leaf of the core tree, and the ADC and ring trees behind it then
+# clock their registers up to 1.5 ns after the core registers, which scan shift and capture between the domains
+# must meet as hold. Each mux's clk input moves up the core tree, one buffer at a time, until the median arrival
+# behind the mux is no later than the core registers' median.
+
+proc twrx_mux_registers {mux} {
+  set registers {}
+  set nets [list [[$mux findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+proc twrx_median_insertion {pins} {
+  sta::find_timing_cmd 1
+  set arrivals {}
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    lappend arrivals [expr {1e9 * [$path arrival]}]
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+proc twrx_balance_test_clocks {} {
+  set block [ord::get_db_block]
+  set muxes {}
+  foreach inst [$block getInsts] {
+    if {[string match *_clock_mux/u_mux [$inst getName]]} {
+      lappend muxes $inst
+    }
+  }
+
+  # Core registers are those behind no mux.
+  set behind {}
+  foreach mux $muxes {
+    foreach name [twrx_mux_registers $mux] {
+      dict set behind $name 1
+    }
+  }
+  set core_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $behind [get_full_name $pin]]} {
+      lappend core_pins $pin
+    }
+  }
+
+  # The core median hardly moves as the muxes move, so it is measured once.
+  set_case_analysis 1 [get_ports test_mode]
+  estimate_parasitics -placement
+  set core [twrx_median_insertion $core_pins]
+  foreach mux $muxes {
+    set mux_pins [get_pins [twrx_mux_registers $mux]]
+    set a1 [$mux findITerm A1]
+    for {set level 0} {$level < 12} {incr level} {
+      if {$level > 0} {
+        estimate_parasitics -placement
+      }
+      set test [twrx_median_insertion $mux_pins]
+      puts [format "Test clock: %s level %d core median %.3f ns, behind the mux %.3f ns" \
+        [$mux getName] $level $core $test]
+      if {$test <= $core || [twrx_advance_clock_pin $a1 1] == 0} break
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+}
+
+# Clock nets over the fanout limit
+# Where the tree's branches are shorter than the distance between buffers, the tree builder hangs every
+# cluster buffer on the root: the ADC and ring roots each drive 32. Such a net's loads are grouped by place
+# into eights, and each group gets a buffer of its own. Every load then sits one buffer deeper, so the branch
+# stays balanced. Nets that also drive registers or SRAMs are left alone, since a new level under part of them
+# would skew it.
+proc twrx_split_clock_fanout {buffer_master limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set uniform 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set uniform 0
+      }
+    }
+    if {[llength $loads] <= $limit || !$uniform} continue
+    set index 0
+    foreach group [twrx_sink_groups $loads $limit [ord::microns_to_dbu 100000]] {
+      set name "[$net getName]_split$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      lassign [twrx_group_centre $group] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach load $group {
+        $load disconnect
+        $load connect $output
+      }
+      incr index
+    }
+    puts "Clock fanout: [$net getName] split into $index groups of [llength $loads] loads"
+    incr split
+  }
+  global_connect
+  return $split
+}

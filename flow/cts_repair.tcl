@@ -3,14 +3,17 @@
 # masters unnamed. Once the tree is built, the flow SDC is read again so that each mux output gets its two
 # generated clocks, and setup and hold are repaired on propagated clocks.
 # The SRAMs' clock pins move one buffer up the tree first (clock_advance.tcl), so that each SRAM takes its clock
-# ahead of the registers that capture its read data.
+# ahead of the registers that capture its read data. Once the constraints are read, clock nets over the fanout
+# limit are split, and each clock mux takes clk from as high up the core tree as its registers need to match
+# the core registers in test mode.
 source [file join [file dirname [info script]] clock_advance.tcl]
 twrx_advance_sram_clocks
 
 set ::clock_tree_built 1
 read_sdc $::env(TWRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+twrx_split_clock_fanout sg13g2_buf_16 8
+twrx_balance_test_clocks
 
 report_clock_skew -setup
 report_wns

@@ -251,7 +251,7 @@ Signals and clocks route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry 
 
 The SRAM abstracts carry no antenna areas, so before global routing each SRAM input gets an ``sg13g2_antennanp`` diode beside its pin, and each gate that an SRAM output drives gets one beside that gate. The router's own antenna repair covers the other nets. The rows are filled with plain filler cells; decap cells are left out because they break the kit's rules beside some cells.
 
-The GDS is streamed from the final database with the seal ring at the die's edge, made by the kit's seal ring script from the die side of the floorplan, and then filled for density (``scripts/fill.py``). The fill script works in tiles of 270 um, whose size every pattern pitch divides, so neighbouring tiles join without spacing errors, and it draws on the kit's filler datatype inside the seal ring.
+The GDS is streamed from the final database with the seal ring at the die's edge, made by the kit's seal ring script from the die side of the floorplan, and then filled for density (``scripts/fill.py``). The fill script works in tiles of 270 um, whose size every pattern pitch divides, so neighbouring tiles join without spacing errors, and it draws on the kit's filler datatype inside the seal ring. On Metal1 to Metal5 it takes all the free area at least 0.42 um from every drawn shape and cuts it with a fixed mesh of 5.4 um whose lanes are 0.42 um wide, aligned to the tiles, then drops pieces under 1 um wide. Routed Metal2 leaves mostly long, narrow lanes between wires, which fixed squares would miss, so Metal2 keeps all of its fill; a layer that would pass 50% drops an evenly spread share of mesh cells. Every piece is checked in its tile for spacing, width and grid before it is kept. On route-12's die this gave Metal1 49.8%, Metal2 40.2%, Metal3 49.2%, Metal4 48.8% and Metal5 49.3%, no 800 um window of Metal2 under 32%, in under five minutes with three threads. Note that fill 0.42 um from the wires adds coupling capacitance that the flow's extraction does not see.
 
 .. list-table::
    :header-rows: 1

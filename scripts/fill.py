@@ -1,4 +1,4 @@
-# Density fill for the die GDS (klayout -zz -r scripts/fill.py -rd in_gds=IN -rd out_gds=OUT -rd def_file=DEF)
+# Density fill for the die GDS (klayout -zz -r scripts/fill.py -rd in_gds=IN -rd out_gds=OUT -rd keepout=X1,Y1,X2,Y2)
 
 import math
 import re
@@ -67,9 +67,9 @@ NWELL, NBULAY, EDGESEAL, PWELL, NOMETFILLER = 31, 32, 39, 46, 160
 FILLER, NOFILL, SLIT = 22, 23, 24
 
 # Fill groups
-# Each group has a pattern of one or two stages, the shapes it keeps away from (layer, datatype, spacing in
-# um) and the component outlines it avoids. Every pitch divides the tile, so tile edges run through the gaps
-# of each first-stage pattern, and tiles join without a spacing error.
+# A group fills either with a fixed pattern of squares or, for Metal1 to Metal5, by cutting its free area along
+# a mesh. Each group lists the shapes it keeps away from (layer, datatype, spacing in um) and the spacing to
+# the component outlines it avoids. Every pitch divides the tile, so tiles join without a spacing error.
 TILE = 270.0
 FEOL_SPACE = 1.1
 groups = [{
@@ -78,34 +78,36 @@ groups = [{
     "keepout": True,
     "outline_space": 1.5,
     "half_gap": 0.4,
-    "stages": [{"pitch": 5.0, "shapes": [(ACTIV, (0.8, 0.8, 4.2, 4.2)), (GATPOLY, (0.45, 0.95, 4.55, 4.05))]}],
+    "pitch": 5.0,
+    "shapes": [(ACTIV, (0.8, 0.8, 4.2, 4.2)), (GATPOLY, (0.45, 0.95, 4.55, 4.05))],
     "avoid": [(ACTIV, 0, FEOL_SPACE), (ACTIV, 20, FEOL_SPACE), (GATPOLY, 0, FEOL_SPACE), (CONT, 0, FEOL_SPACE),
               (PSD, 0, FEOL_SPACE), (NSD, 21, FEOL_SPACE), (SALBLOCK, 0, FEOL_SPACE), (NWELL, 0, FEOL_SPACE),
               (NBULAY, 0, FEOL_SPACE), (TRANS, 0, FEOL_SPACE), (PWELL, 21, 1.5), (ACTIV, FILLER, 1.0),
               (GATPOLY, FILLER, 1.0), (ACTIV, NOFILL, 0.0), (GATPOLY, NOFILL, 0.0)],
 }]
 
-# The metals fill over the standard-cell rows as well, wherever the cells' own wiring leaves room. Small
-# squares in the gaps left by the large ones are the second stage. Fill keeps 0.5 um from wires, a little over
-# the rule, because routed Metal2 to Metal5 leave few gaps wide enough for more. Metal2 to Metal5 aim at a
-# target density, which leaves room below the maximum for the routing.
-METAL_SPACE = 0.5
+# Metal1 to Metal5 fill the free area left at 0.42 um from every wire (MFil.c), cut by a mesh of 5.4 um whose
+# 0.42 um lanes give the fill-to-fill space (MFil.b) and whose cells keep each piece within 5 um (MFil.a2).
+# Routed Metal2 leaves mostly narrow lanes between wires, which fixed squares miss and cut pieces fill. Parts
+# narrower than 1 um (MFil.a1) are opened away. A piece that still breaks the width, space, angle or grid rule
+# is dropped whole, because opening can leave two parts of one cell a notch apart. Each layer aims at 50%,
+# which keeps clear of the 60% maximum.
+METAL_SPACE = 0.42
+FILL_SPACE = 0.42
+MIN_WIDTH = 1.0
+MESH_PITCH = 5.4
 for name, layer in [("Metal1", METAL1), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
-    group = {
+    groups.append({
         "name": name,
         "layer": layer,
+        "mesh": True,
         "avoid_rows": False,
         "keepout": True,
         "outline_space": METAL_SPACE,
-        "half_gap": 0.5,
-        "stages": [{"pitch": 4.5, "shapes": [(layer, (0.5, 0.5, 4.0, 4.0))]}],
-        "avoid": [(layer, 0, METAL_SPACE), (layer, 2, METAL_SPACE), (layer, FILLER, 0.6), (layer, NOFILL, 0.0),
-                  (layer, SLIT, 0.6), (TRANS, 0, 1.0), (NOMETFILLER, 0, 0.0)],
-    }
-    group["stages"].append({"pitch": 2.0, "shapes": [(layer, (0.5, 0.5, 1.5, 1.5))], "margin": 0.6})
-    if layer != METAL1:
-        group["target"] = 0.50
-    groups.append(group)
+        "avoid": [(layer, 0, METAL_SPACE), (layer, 2, METAL_SPACE), (layer, FILLER, FILL_SPACE),
+                  (layer, NOFILL, 0.0), (layer, SLIT, METAL_SPACE), (TRANS, 0, 1.0), (NOMETFILLER, 0, 0.0)],
+        "target": 0.50,
+    })
 
 # The top metals may cross the keep-out, like the grid's stripes.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
@@ -115,7 +117,8 @@ for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
         "keepout": False,
         "outline_space": 3.1,
         "half_gap": 1.6,
-        "stages": [{"pitch": (9.0, 15.0), "shapes": [(layer, (2.0, 2.5, 7.0, 12.5))]}],
+        "pitch": (9.0, 15.0),
+        "shapes": [(layer, (2.0, 2.5, 7.0, 12.5))],
         "avoid": [(layer, 0, 3.1), (layer, 2, 3.1), (layer, FILLER, 3.1), (layer, NOFILL, 0.0),
                   (layer, SLIT, 3.1), (TRANS, 0, 5.0), (NOMETFILLER, 0, 0.0)],
     })
@@ -181,51 +184,49 @@ keepout_region = pya.Region()
 for box in keepouts:
     keepout_region.insert(box.to_itype(dbu))
 
+# Mesh
+# Cell (i, j) also gets a class, (7 i + 11 j) mod 20, so that a layer over its target can drop whole classes
+# and thin its fill evenly.
+MESH_CLASSES = 20
+mesh = pya.Region()
+mesh_class = [pya.Region() for number in range(MESH_CLASSES)]
+frame = top.bbox()
+pitch = um(MESH_PITCH)
+low = um(FILL_SPACE / 2.0)
+high = pitch - low
+for i in range(frame.left // pitch, frame.right // pitch + 1):
+    for j in range(frame.bottom // pitch, frame.top // pitch + 1):
+        box = pya.Box(i * pitch + low, j * pitch + low, i * pitch + high, j * pitch + high)
+        mesh.insert(box)
+        mesh_class[(7 * i + 11 * j) % MESH_CLASSES].insert(box)
+
 # Fill cells
 # Fill goes into its own layout while the tiles are processed, and is copied under the top at the end.
 fill_layout = pya.Layout()
 fill_layout.dbu = dbu
 fill_top = fill_layout.create_cell(top.name + "_fill")
 for group in groups:
-    for number, stage in enumerate(group["stages"]):
-        cell = fill_layout.create_cell("%s_FILL_%s_%d" % (top.name.upper(), group["name"].upper(), number))
-        outline = pya.Box()
-        for layer, (x1, y1, x2, y2) in stage["shapes"]:
-            box = pya.Box(um(x1), um(y1), um(x2), um(y2))
-            cell.shapes(fill_layout.layer(layer, FILLER)).insert(box)
-            outline += box
-        pitch = stage["pitch"] if isinstance(stage["pitch"], tuple) else (stage["pitch"], stage["pitch"])
-        stage.update(cell=cell, box=outline, steps=(pya.Vector(um(pitch[0]), 0), pya.Vector(0, um(pitch[1]))),
-                     seconds=0.0, count=0)
+    if group.get("mesh"):
+        continue
+    cell = fill_layout.create_cell("%s_FILL_%s" % (top.name.upper(), group["name"].upper()))
+    outline = pya.Box()
+    for layer, (x1, y1, x2, y2) in group["shapes"]:
+        box = pya.Box(um(x1), um(y1), um(x2), um(y2))
+        cell.shapes(fill_layout.layer(layer, FILLER)).insert(box)
+        outline += box
+    steps = group["pitch"] if isinstance(group["pitch"], tuple) else (group["pitch"], group["pitch"])
+    group.update(cell=cell, box=outline, steps=(pya.Vector(um(steps[0]), 0), pya.Vector(0, um(steps[1]))))
 
 
-def place(stage, region, margin, origin):
-    began = time.time()
-    remaining = pya.Region()
-    unfilled = pya.Region()
-    fill_top.fill_region(region, stage["cell"].cell_index(), stage["box"], stage["steps"][0], stage["steps"][1],
-                         origin, remaining, pya.Vector(um(margin), um(margin)), unfilled)
-    stage["seconds"] += time.time() - began
-    return remaining + unfilled
-
-
-def count(stage):
-    return sum(instance.size() for instance in fill_top.each_inst()
-               if instance.cell_index == stage["cell"].cell_index())
-
-
-class FillReceiver(pya.TileOutputReceiver):
+class PatternReceiver(pya.TileOutputReceiver):
 
     def __init__(self, group):
         self.group = group
-        self.remaining = []
 
     def put(self, ix, iy, tile, region, dbu_value, clip):
-        stages = self.group["stages"]
-        margin = stages[1]["margin"] if len(stages) > 1 else 0.0
-        remaining = place(stages[0], region, margin, stages[0]["box"].p1)
-        if len(stages) > 1 and not remaining.is_empty():
-            self.remaining.append(remaining)
+        group = self.group
+        fill_top.fill_region(region, group["cell"].cell_index(), group["box"], group["steps"][0],
+                             group["steps"][1], group["box"].p1)
 
 
 class AreaReceiver(pya.TileOutputReceiver):
@@ -239,9 +240,9 @@ class AreaReceiver(pya.TileOutputReceiver):
 
 # Tiles
 # Each tile yields the area its group may fill: inside the seal ring, off the avoided outlines and the
-# keep-out, and clear of every listed shape by its spacing. The tile is shrunk by half a fill gap, so that a
-# second-stage square never comes too close to the next tile's fill.
-for number, group in enumerate(groups):
+# keep-out, and clear of every listed shape by its spacing. A pattern group shrinks the tile by half a gap of
+# its pattern. A mesh group needs no shrink, because the tile edges run along mesh lanes.
+for group in groups:
     began = time.time()
     processor = pya.TilingProcessor()
     processor.dbu = dbu
@@ -262,7 +263,10 @@ for number, group in enumerate(groups):
     processor.input("inside_seal", inside_seal)
     processor.input("outlines", outlines)
     processor.input("keepout", keepout_region)
-    expression = "var area = (_tile.sized(%d) & inside_seal) - outlines" % -um(group["half_gap"])
+    if group.get("mesh"):
+        expression = "var area = (_tile & inside_seal) - outlines"
+    else:
+        expression = "var area = (_tile.sized(%d) & inside_seal) - outlines" % -um(group["half_gap"])
     if group["keepout"]:
         expression += " - keepout.sized(%d)" % space
     for layer, datatype, spacing in group["avoid"]:
@@ -275,9 +279,24 @@ for number, group in enumerate(groups):
         source = "shapes_%d_%d" % (layer, datatype)
         processor.input(source, shapes)
         expression += " - %s.sized(%d)" % (source, um(spacing))
-    receiver = FillReceiver(group)
-    processor.output("fill", receiver)
-    processor.queue(expression + "; _output(fill, area, false)")
+    expression += ";\n"
+
+    if group.get("mesh"):
+        pieces = pya.Region()
+        processor.input("mesh", mesh)
+        processor.output("pieces", pieces)
+        half = um(MIN_WIDTH / 2.0)
+        expression += "var pieces = (area & mesh).sized(%d).sized(%d);\n" % (-half, half)
+        expression += "pieces = pieces.rectilinear;\n"
+        expression += "var bad = pieces.space_check(%d).polygons(1) + pieces.width_check(%d).polygons(1)" % (
+            um(FILL_SPACE), um(MIN_WIDTH))
+        expression += " + pieces.grid_check(%d, %d).polygons(1);\n" % (um(0.005), um(0.005))
+        expression += "_output(pieces, pieces - pieces.interacting(bad))"
+    else:
+        receiver = PatternReceiver(group)
+        processor.output("fill", receiver)
+        expression += "_output(fill, area, false)"
+    processor.queue(expression)
 
     # Existing layer area, for the target below
     if "target" in group:
@@ -294,51 +313,41 @@ for number, group in enumerate(groups):
 
     processor.execute("density fill " + group["name"])
 
-    stages = group["stages"]
-    stages[0]["count"] = count(stages[0])
+    if not group.get("mesh"):
+        count = sum(instance.size() for instance in fill_top.each_inst()
+                    if instance.cell_index == group["cell"].cell_index())
+        added = ", ".join("%d/%d %.2f%%" % (layer, FILLER, 100.0 * (x2 - x1) * (y2 - y1) * count / chip_area)
+                          for layer, (x1, y1, x2, y2) in group["shapes"])
+        print("fill: %s: %d cells (%s of the die) in %.1f s" % (group["name"], count, added, time.time() - began))
+        continue
 
     # Target density
-    # A layer short of its target also takes the second stage. The first-stage squares then shrink about their
-    # centres to meet the target, so that every space only grows.
-    full = stages[0]["count"] * stages[0]["box"].area() * dbu * dbu
-    if "target" in group:
-        total = existing.area * dbu * dbu
-        short = total + full < group["target"] * chip_area
-        print("fill: %s existing %.2f%%" % (group["name"], 100.0 * total / chip_area))
-    if len(stages) > 1 and ("target" not in group or short):
-        for region in receiver.remaining:
-            place(stages[1], region, 0.0, None)
-        stages[1]["count"] = count(stages[1])
-        if "target" in group:
-            total += stages[1]["count"] * stages[1]["box"].area() * dbu * dbu
-    if "target" in group and stages[0]["count"]:
-        stage = stages[0]
-        widest = stage["box"].width() * dbu
-        side = math.sqrt(max(group["target"] * chip_area - total, 0.0) / stage["count"])
-        side = min(widest, max(1.5, math.floor(side * 100.0) / 100.0))
-        low = (stage["pitch"] - side) / 2.0
-        stage["cell"].clear()
-        stage["cell"].shapes(fill_layout.layer(group["layer"], FILLER)).insert(
-            pya.Box(um(low), um(low), um(low + side), um(low + side)))
-        stage["shapes"] = [(group["layer"], (low, low, low + side, low + side))]
-        print("fill: %s square %.2f um" % (group["name"], side))
-
-    for stage in group["stages"]:
-        added = ", ".join("%d/%d %.2f%%" % (layer, FILLER, 100.0 * (x2 - x1) * (y2 - y1) * stage["count"] / chip_area)
-                          for layer, (x1, y1, x2, y2) in stage["shapes"])
-        print("fill: %s %s: %d cells (%s of the die), placed in %.1f s" % (
-            group["name"], stage["cell"].name, stage["count"], added, stage["seconds"]))
-    print("fill: %s done in %.1f s" % (group["name"], time.time() - began))
+    # A layer that the full mesh takes over its target keeps only the first classes of mesh cells.
+    total = existing.area * dbu * dbu
+    full = pieces.area() * dbu * dbu
+    kept = MESH_CLASSES
+    if total + full > group["target"] * chip_area:
+        kept = int(math.floor(MESH_CLASSES * (group["target"] * chip_area - total) / full))
+        kept = max(kept, 0)
+        selection = pya.Region()
+        for number in range(kept):
+            selection += mesh_class[number]
+        pieces = pieces.inside(selection)
+    fill_top.shapes(fill_layout.layer(group["layer"], FILLER)).insert(pieces)
+    added = pieces.area() * dbu * dbu
+    print("fill: %s: existing %.2f%%, %d pieces in %d of %d mesh classes, %.2f%% of the die, %.2f%% in all, in %.1f s"
+          % (group["name"], 100.0 * total / chip_area, pieces.count(), kept, MESH_CLASSES, 100.0 * added / chip_area,
+             100.0 * (total + added) / chip_area, time.time() - began))
 
 # Output
-# The second stage chooses its origin per gap, so every placement is checked against the 5 nm grid.
+# Pattern cells are checked against the 5 nm grid here. Mesh pieces were checked in their tiles.
 grid = um(0.005)
 off_grid = [instance for instance in fill_top.each_inst()
             if instance.trans.disp.x % grid or instance.trans.disp.y % grid]
 if off_grid:
     fail("%d fill cells off the 5 nm grid, first at %s" % (len(off_grid), off_grid[0].dbbox()))
 
-# The fill goes out as plain boxes in one cell, because the kit's density deck runs several times faster on
+# The fill goes out as plain shapes in one cell, because the kit's density deck runs several times faster on
 # that than on thousands of fill-cell arrays.
 fill_top.flatten(True)
 fill_index = layout.add_cell(fill_top.name)

@@ -70,7 +70,8 @@
       "+test=codes",
       "+test=overflow",
       "+test=timetag",
-      "+test=scan"
+      "+test=scan",
+      "+test=bist_faults +sram_fault=u_lane1:cf:300:100:40,u_history1:sa1:77:3,u_result:cf:10:20:5"
     ]
   },
   "spec": "doc/specification.rst",

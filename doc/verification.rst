@@ -130,6 +130,8 @@ Simulating the die at about 35,000 core cycles a second, the bench cannot read e
      - the power-virus workload: nine stations, full-scale input with every bit toggling, period 128, the largest code rate, the result buffer read continuously; prints ``FIGURE sample_rate_msps`` from the records' sample indices against the ADC time, and the window of the toggling input for the power check
    * - ``bist``
      - BIST from ``bist_en`` with ``scan_out`` done and fail, and its duration of 5,151 cycles within ten; a ring start refused while a station runs and accepted when all are disabled and the engine is idle; SRAM accesses refused during BIST; the buffer empty after; records equal to those before BIST once the codes are loaded again
+   * - ``bist_faults``
+     - BIST from ``bist_en`` with one cell fault in each of three SRAMs (below): ``scan_out[1]`` shows the fail from done on, ``BIST`` reads ``DONE``, ``FAIL`` and exactly the ``SRAM_FAIL`` bits of the SRAMs that ``+sram_fault`` names (``0x5206``), done comes after 5,151 cycles within ten, and a ring start after ``bist_en`` falls gives the same result
    * - ``resets``
      - ``rst_n``, the core soft reset and the sample soft reset, each alone in mid-traffic with the FIFO pointers near their wrap, an access in the first ring cycle after each release, and records equal to the model's from the next marked sample
    * - ``ring``
@@ -146,6 +148,47 @@ Simulating the die at about 35,000 core cycles a second, the bench cannot read e
      - ``test_mode`` and ``scan_en`` high at 50 ns; each ``scan_in[k]`` carries its own pseudo-random sequence, which must come out on ``scan_out[k]`` after a delay found by the bench (0 in the RTL, the chain length in the final netlist), with the four delays within one of each other
    * - ``timetag``
      - the same input tagged identically after a core reset released at each of the three slot phases, and under 3 ns of ADC clock wander
+
+SRAM models
+~~~~~~~~~~~
+
+The sign-off configuration names our own simulation models of the two SRAM macros (``tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv`` and ``tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv``, around ``tb/twrx_sram_model.sv``), so the bench, the gate-level runs and the mutants all use them in place of the kit's. Without ``+sram_fault`` they behave exactly as the kit's functional model. ``A_BIST_EN`` selects every pin of the BIST port, a write merges the data into the word under the bit mask, a write with read enable also puts the merged word on ``A_DOUT``, ``A_DOUT`` holds while ``A_MEN`` is low or no read is made, and the cells and ``A_DOUT`` start unknown.
+
+We compared them with the kit's model side by side, with the same random inputs on both and ``A_DOUT`` of each size compared at every rising clock edge and in the middle of every cycle. The run took 200,000 cycles in Icarus, with all inputs unknown at the start and one input unknown in 1% of the cycles, and 1,000,000 cycles in Verilator with the memories filled with zeros and then with ones. Both ports saw every operation of the datasheet's tables (at least 18,000 of each in every run), writes under six classes of mask (all ones, all zeros, random, one bit set, one bit clear, whole bytes) and over 3,000 changes of ``A_BIST_EN`` in each run, with accesses beside them. No output differed. With a fault injected, the same comparison fails in both simulators.
+
+``+sram_fault`` takes one entry per faulty SRAM, with commas between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - fault
+   * - ``PATH:sa0:WORD:BIT``, ``PATH:sa1:WORD:BIT``
+     - the bit stuck at 0 or 1, in every read and write of the word
+   * - ``PATH:cf:AGGRESSOR:VICTIM:BIT``
+     - a write that takes the bit of word ``AGGRESSOR`` from 0 to 1 clears the same bit of word ``VICTIM``
+
+``PATH`` is one or more instance names of the die, which must appear whole in the SRAM's instance path. A flat netlist's escaped names count with ``/`` read as a dot, so ``u_history1`` names lane 1's history SRAM in the RTL and in every netlist. An entry that cannot be read, that lies outside the SRAM, or that names an SRAM a second time stops the run with ``$error``. A write-through shows the written bits as they arrive on the data pins, not as the cells hold them, so a stuck cell shows only in a read.
+
+``bist_faults`` injects these three faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - entry
+     - found by
+   * - lane 1 code
+     - ``u_lane1:cf:300:100:40``
+     - ⇑r1,w0 after ⇑r0,w1, because the aggressor lies above the victim
+   * - lane 1 history
+     - ``u_history1:sa1:77:3``
+     - the first r0
+   * - result
+     - ``u_result:cf:10:20:5``
+     - ⇓r1,w0 after ⇓r0,w1, because the aggressor lies below the victim
+
+A collar whose addresses walk one way only, or which makes no reads, misses one of them. With a fault-free SRAM such a collar changes nothing at the ports, because every March element still visits every address once and each read returns what the element before it wrote.
 
 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,12 +51,14 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 
-# SRAMs
+# SRAMs, simulated with the project's models, which can inject cell faults for the bist_faults run
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/twrx_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/twrx_sram_model.sv"]
 
 # Board loads on the output pads exceed the pads' own Liberty limits while their tables reach 15 pF.
 [[timing.macro_pin]]

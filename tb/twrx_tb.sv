@@ -467,17 +467,24 @@ module twrx_tb;
   end
 
   // BIST outputs on scan_out while bist_en is high, and the time from the rise of bist_en to done
+  //
+  // With SRAM faults injected, scan_out[1] must show the fail from done on and hold it until bist_en falls.
   localparam int BIST_CYCLES = 5151;
   localparam int BIST_TOLERANCE = 10;
   int bist_pin_cycles = 0;
   bit bist_pin_done_seen = 1'b0;
   int bist_pin_done_cycle = 0;
+  bit bist_fail_expected = 1'b0;
 
   always @(posedge clk) begin
     if (bist_en) begin
       bist_pin_cycles <= bist_pin_cycles + 1;
       if (bist_pin_cycles > 8) begin
-        if (scan_out[1] !== 1'b0) error("scan_out[1] shows a BIST fail");
+        if (!bist_fail_expected && scan_out[1] !== 1'b0) error("scan_out[1] shows a BIST fail");
+        if (bist_fail_expected && $isunknown(scan_out[1])) error("scan_out[1] is unknown during BIST");
+        if (bist_fail_expected && (bist_pin_done_seen || scan_out[0] === 1'b1) && scan_out[1] !== 1'b1) begin
+          error("scan_out[1] does not show the BIST fail with done");
+        end
         if (bist_pin_done_seen && scan_out[0] !== 1'b1) error("scan_out[0] fell while bist_en is high");
         if (!bist_pin_done_seen && scan_out[0] === 1'b1) begin
           bist_pin_done_seen <= 1'b1;
@@ -1288,6 +1295,56 @@ module twrx_tb;
     check_status_clean(32'h26);
   endtask
 
+  // Memory BIST on SRAMs with injected faults
+  //
+  // +sram_fault, which the SRAM models read, names each faulty SRAM by the instance that holds it (u_lane1 for lane
+  // 1's code SRAM, u_history1, u_result). Each SRAM named there must show in SRAM_FAIL, and no other.
+  task automatic run_bist_faults();
+    string faults;
+    string names [7];
+    logic [6:0] named;
+    logic [31:0] expected;
+    logic [31:0] value;
+
+    names = '{"u_lane0:", "u_lane1:", "u_lane2:", "u_history0:", "u_history1:", "u_history2:", "u_result:"};
+    named = '0;
+    if (!$value$plusargs("sram_fault=%s", faults)) faults = "";
+    for (int sram = 0; sram < 7; sram++) begin
+      for (int i = 0; i + names[sram].len() <= faults.len(); i++) begin
+        if (faults.substr(i, i + names[sram].len() - 1) == names[sram]) named[sram] = 1'b1;
+      end
+    end
+    if (named == '0) error("bist_faults needs +sram_fault naming at least one SRAM");
+    expected = {17'b0, named, 5'b0, 1'b1, 1'b1, 1'b0};
+
+    // From the pin
+    bist_fail_expected = 1'b1;
+    bist_en = 1'b1;
+    for (int cycle = 0; cycle < 12000 && !bist_pin_done_seen; cycle++) @(posedge clk);
+    if (!bist_pin_done_seen) error("scan_out[0] never showed BIST done");
+    else if (bist_pin_done_cycle < BIST_CYCLES - BIST_TOLERANCE || bist_pin_done_cycle > BIST_CYCLES + BIST_TOLERANCE) begin
+      error($sformatf("BIST took %0d cycles from the pin, not %0d", bist_pin_done_cycle, BIST_CYCLES));
+    end
+    ring_read(BIST, value);
+    if (value !== expected) error($sformatf("BIST reads %h after a pin start with faults, not %h", value, expected));
+    repeat (100) @(posedge clk);
+    bist_en = 1'b0;
+    repeat (20) @(posedge clk);
+    bist_fail_expected = 1'b0;
+    $display("pin BIST done after %0d cycles, BIST reads %h", bist_pin_done_cycle, value);
+
+    // From the ring
+    ring_write(BIST, 32'h1);
+    ring_read(BIST, value);
+    if (!value[0]) error("BIST not running after an accepted start");
+    for (int tries = 0; tries < 20; tries++) begin
+      ring_read(BIST, value);
+      if (!value[0]) break;
+    end
+    if (value !== expected) error($sformatf("BIST reads %h after a ring start with faults, not %h", value, expected));
+    ring_check(RESULT_WAITING, 32'h0);
+  endtask
+
   // One reset of a pass, placed 5 to 8 samples after a marked sample so that the marked entry is still in
   // the FIFO, and where the write pointer is nearest 13 of its 16 states
   function automatic longint reset_edge(input longint mark);
@@ -1973,6 +2030,7 @@ module twrx_tb;
       "track": run_track();
       "virus": run_virus();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       "resets": run_resets();
       "ring": run_ring();
       "slips": run_slips();

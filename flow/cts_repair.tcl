@@ -15,6 +15,13 @@ set_propagated_clock [all_clocks]
 twrx_split_clock_fanout sg13g2_buf_16 8
 twrx_balance_test_clocks
 
+source [file join [file dirname [info script]] port_delay.tcl]
+set hold_pads [list u_pad_scan_en]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend hold_pads u_pad_adc_data$bit
+}
+twrx_pad_hold_delay $hold_pads sg13g2_dlygate4sd3_1 $::env(HOLD_SLACK_MARGIN) 8
+
 report_clock_skew -setup
 report_wns
 report_tns

@@ -6,7 +6,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/twrx_chip/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's stages follow one another, so its own make runs one job at a time even under make ci's -j 2.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) RTL_DIR=$(CURDIR)/$(RTL_DIR)
 OPENROAD = openroad -no_init -exit -threads 8
 

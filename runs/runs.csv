@@ -20,3 +20,5 @@ route-12,2026-12-21,9e5f37f,detail_route,,,,0,0,4545083,,,detailed routing of gr
 signoff-12,2026-12-21,9a6bba1,signoff,-3.61,-1982,-1.62,0,,4545083,,,whole sign-off run on route-12: setup -3.61 ns (func and bist at slow) and hold -1.62 ns (shift at slow) on extracted parasitics; recovery -0.52 ns; one antenna; VDD drop 19.8 mV at 101 mW; skew 1.70 ns and insertion 3.97 ns at slow (clock_report.tcl)
 trials-12,2026-12-21,08ec9cf,cts,,,,,,4545083,,,clock tree trials on place-12: gate clones and a 400 um trunk gave skew 0.71 ns and insertion 2.85 ns at slow on placement parasitics; grid trials g1 to g3
 grt-13,2026-12-21,08ec9cf,global_route,0.051,0.0,-0.962,6334,,4545083,,,gate clones and the single grid; setup met and hold -0.96 ns (scan shift into the ring domain) after the tree on the flow SDC; stopped after 15 congestion iterations, the grid's wide via stacks having taken 13% of Metal2 and Metal4
+place-14,2026-12-22,864a420,detail_place,0.001,0.0,,,,4545083,,,RTL of 864a420 (arbiter mask decoded; scan_out on 16 mA pads); repair 40% inside the slew and 25% inside the load limits; func at slow with ideal clocks met (worst clk path +0.001 ns); the flow SDC's worst after placement repair -0.087 ns
+cts-14,2026-12-22,3a625b1,cts,-0.226,-9.7,0.05,,,4545083,,,gate clones; clock nets over fanout 8 split; test-clock muxes moved up the core tree (ADC 3.10 -> 2.34 ns and ring 2.97 -> 2.35 ns against the core median of 2.44 ns); delay cells after the scan_en (4) and ADC data (6 each) pads; 1985 hold buffers; skew 0.84 ns and insertion 2.91 ns at slow (placement parasitics)

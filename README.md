@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is the routed die of run route-12 (layout of 4a91950, GDS of 9a6bba1), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds its congestion map and the sign-off drop check's IR map.
 
-**Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst); its failing checks make it a SIGNOFF FAIL, and three parts of its DRC were still running when this was written. Function and logic pass but for the register comparison with the RTL (rtl); placement, macros, grid, parasitics, corners, power, LVS, constraints and exceptions pass; timing, electrical rules, clocks, the drop, Metal2 density, one antenna and the top-layer rule fail, as the table shows, and each miss stands in signoff/pending with its figure. Since that run the RTL has lost its equal registers (ee86029), the clock tree clones its clock gates by region, and the power grid is one grid with narrow via stacks; these were judged on trials and at global routing (runs/trials-12.rst, runs/grt-13.rst), not yet on a routed die. RTL freeze is not declared: the register comparison still fails on 661 next states of the loop engine's datapath, and the cause is open.
+**Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst); its failing checks make it a SIGNOFF FAIL, and each miss stands in signoff/pending with its figure. The RTL is frozen at 864a420. Since route-12, the register comparison passes on the synthesis, every mutant is caught, the clock tree clones its gates and balances the test clocks, the power grid is one grid with narrow via stacks, repair aims inside the slew and load limits, scan_out has the 16 mA pad, and the fill passes the density deck on route-12's GDS. run-14 takes all of this through placement, the clock tree and global routing without overflow (runs/run-14.rst); it has not been routed in detail or signed off yet. An ECO stage on the routed database, with the kit's extraction, is being written for the timing that routing loses (the figures of route-12 below).
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,699 in the flow's synthesis (76,765 logic cells), 14,551 registers; 81,040 on the RTL of ee86029 | runs/synthesis.rst (5a3afce), signoff size (a853e59, ee86029) |
-| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff bench, `virus` (signoff-12) |
-| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff bench, `track` (signoff-12) |
-| bench | every run passes | 11 of 11 runs, 16 of 16 items | signoff-12; also on ee86029 |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%) | signoff-12; the same four survivors on ee86029 |
-| coverage | 90% of lines and branches | passes | signoff-12; also on ee86029 |
+| cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,058 in the flow's synthesis of the frozen RTL, 14,548 registers | runs/synthesis.rst (5a3afce), run-14 (864a420) |
+| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff bench, `virus` (da1557c) |
+| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff bench, `track` (da1557c) |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults` included | signoff bench on da1557c |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | signoff mutants on da1557c |
+| coverage | 90% of lines and branches | passes | signoff coverage on da1557c |
 | netlist simulation | the bench on the synthesized and final netlists | passes, 22 of 22 items, `bist` included, so BIST passes on all seven SRAMs | signoff-12 gatesim; also on the synthesis of ee86029 |
-| netlist against RTL | equal | equiv passes; rtl fails: 175 registers without a partner, 973 next states unproved on route-12; 0 and 661 on the synthesis of ee86029 | signoff-12; runs/signoff-12.rst |
-| placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | missed: -0.53 ns (TNS -43.4 ns) | place-12 (b6941c4); signoff/pending |
+| netlist against RTL | equal | rtl passes on the synthesis of the frozen RTL, 14,548 of 14,548 next states; equiv passed on route-12 | signoff rtl on run-14's synthesis (864a420); signoff-12 |
+| placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns | place-14 (864a420) |
 | setup and hold, routed, every mode and corner | met | missed: setup -3.61 ns (func, bist, slow), recovery -0.52 ns, hold -0.28 ns (func, fast), hold -1.62 ns (shift, slow, from scan_en) | signoff-12 |
 | electrical rules | slew, capacitance, fanout | missed: 606 slew pins at slow (5.14 ns worst), scan_out pads at 12 pF, 17 clock drivers over fanout 8 | signoff-12 |
-| global routing | no overflow | none; 9.15 m of wire | grt-12 (9e5f37f); grt-13 overflowed and was stopped (runs/grt-13.rst) |
+| global routing | no overflow | none; 9.10 m of wire | grt-14 (3a625b1); grt-13 overflowed and was stopped (runs/grt-13.rst) |
 | detailed routing, DRC of the router | clean | no violations; one antenna left (net9620, ratio 345 against 200) | route-12, signoff-12 |
 | LVS | clean | passes, 25 of 25 items | signoff-12 lvs |
-| DRC of the kit's decks | clean | missed: the density deck finds Metal2 under 35% over the die and under 25% in ten 800 um windows; 98 fill-to-fill spacing errors on Metal2 to Metal5; three of the six parts of the main deck clean, two still running when this was written | signoff-12 drc |
+| DRC of the kit's decks | clean | missed on route-12: the density deck found Metal2 under 35% over the die and under 25% in ten 800 um windows, and 98 fill-to-fill spacing errors on Metal2 to Metal5; two of the six parts of the main deck did not finish. The new fill, run on route-12's GDS with the kit's decks directly, passes the density deck (Metal2 40.15%) and the fill spacing rules; Pad.fR markers come from the kit's I/O cell and bond pad, which sign-off notes and does not count | signoff-12 drc; fill of b682410 |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast); the gate clones read 0.71 and 2.85 ns in a trial on placement parasitics | signoff-12 with clock_report.tcl; trials-12 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast) on route-12; run-14's tree reads 0.84 and 2.91 ns on placement parasitics, with 98% of the registers within 0.52 ns | signoff-12 with clock_report.tcl; cts-14 |
 | SRAM clocks before their read-data registers | every SRAM | met, by 0.29 ns (slow), 0.12 ns (typical), 0.03 ns (fast) | signoff-12 with clock_report.tcl |
 | power | on the power-virus window | 101 mW | signoff-12 power |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | missed on VDD: 19.8 mV (1.65%); VSS passes; the next grid estimates 18.2 mV at four times that power | signoff-12 ir; trials-12 |
@@ -41,7 +41,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-12 |
 | constraints | sdc, constrained and exceptions clean in every mode | constrained and exceptions pass; sdc missed the scan inputs' 1.667 ns budget by the SDC's 1.6666 ns, since set to 1.6666 ns in the configuration | signoff-12 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
-| RTL freeze | declared, with the measured cell area | not declared: the register comparison fails (above); the synthesis of ee86029 has 1,278,796 um2 of cells and 993,795 um2 of SRAMs, the same core side of 2,131.92 um at 52% | synthesis of ee86029 |
+| RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 
 ## Tools
 

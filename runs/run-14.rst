@@ -80,7 +80,17 @@ wire, on the single grid with two-cut stacks. Metal2 kept 1,344,057 resources be
     Metal4         1101460        152975           13.89%             0 /  0 /  0
     Metal5         1263112        139843           11.07%             0 /  0 /  0
 
-(repair at global routing in progress at the time of writing)
+Repair at global routing (36 minutes of the stage's 60) on the global router's parasitics:
+
+- repair_design: 392 buffers in 298 nets (370 slew, 56 fanout and 68 load violations), against 369 in grt-12.
+- repair_timing: setup from -0.708 ns (3,103 endpoints) to -0.080 ns (8 endpoints, TNS -0.4 ns, the loop
+  engine's product register); hold from -0.943 ns (780 endpoints, most at the SRAMs' address and data inputs)
+  to -0.018 ns. The hold pass spent 25 minutes at -0.265 ns on a scan input of lane 2's code SRAM collar,
+  inserting and backing out buffers that setup would not allow, before it ended.
+- Antenna repair: 426 violations, then 215, 39, 24, 5 and 0, with 430 diodes besides the 2,420 placed beside
+  the SRAM pins before routing.
+
+Detailed routing started from this database at 06:22 with eight threads.
 
 Next
 ----

@@ -22,3 +22,4 @@ trials-12,2026-12-21,08ec9cf,cts,,,,,,4545083,,,clock tree trials on place-12: g
 grt-13,2026-12-21,08ec9cf,global_route,0.051,0.0,-0.962,6334,,4545083,,,gate clones and the single grid; setup met and hold -0.96 ns (scan shift into the ring domain) after the tree on the flow SDC; stopped after 15 congestion iterations, the grid's wide via stacks having taken 13% of Metal2 and Metal4
 place-14,2026-12-22,864a420,detail_place,0.001,0.0,,,,4545083,,,RTL of 864a420 (arbiter mask decoded; scan_out on 16 mA pads); repair 40% inside the slew and 25% inside the load limits; func at slow with ideal clocks met (worst clk path +0.001 ns); the flow SDC's worst after placement repair -0.087 ns
 cts-14,2026-12-22,3a625b1,cts,-0.226,-9.7,0.05,,,4545083,,,gate clones; clock nets over fanout 8 split; test-clock muxes moved up the core tree (ADC 3.10 -> 2.34 ns and ring 2.97 -> 2.35 ns against the core median of 2.44 ns); delay cells after the scan_en (4) and ADC data (6 each) pads; 1985 hold buffers; skew 0.84 ns and insertion 2.91 ns at slow (placement parasitics)
+grt-14,2026-12-22,3a625b1,global_route,-0.080,-0.4,-0.018,0,,4545083,,,single grid with two-cut stacks routed globally without overflow in 10 extra iterations (9.10 m); repair at global routing took setup from -0.708 to -0.080 ns and hold from -0.943 to -0.018 ns on the flow SDC; antenna repair to 0

@@ -90,6 +90,8 @@ Repair at global routing (36 minutes of the stage's 60) on the global router's p
 - Antenna repair: 426 violations, then 215, 39, 24, 5 and 0, with 430 diodes besides the 2,420 placed beside
   the SRAM pins before routing.
 
+runs/pictures/congestion.png shows this database's congestion by layer: no tile over capacity, with Metal4 busiest in the middle channel between the SRAM rows and Metal5 at the rows' inner corners.
+
 Detailed routing started from this database at 06:22 with eight threads.
 
 Next

@@ -4,7 +4,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is the routed die of run route-12 (layout of 4a91950, GDS of 9a6bba1), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds its congestion map and the sign-off drop check's IR map.
+The picture is the routed die of run route-12 (layout of 4a91950, GDS of 9a6bba1), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the sign-off drop check's IR map of route-12 and the global-routing congestion map of grt-14.
 
 **Status: not signed off.** The whole `signoff` run has been made once on a routed, filled and sealed GDS, route-12's, in func, shift and bist at every corner (runs/signoff-12.rst); its failing checks make it a SIGNOFF FAIL, and each miss stands in signoff/pending with its figure. The RTL is frozen at 864a420. Since route-12, the register comparison passes on the synthesis, every mutant is caught, the clock tree clones its gates and balances the test clocks, the power grid is one grid with narrow via stacks, repair aims inside the slew and load limits, scan_out has the 16 mA pad, and the fill passes the density deck on route-12's GDS. run-14 takes all of this through placement, the clock tree and global routing without overflow (runs/run-14.rst); it has not been routed in detail or signed off yet. An ECO stage on the routed database, with the kit's extraction, is being written for the timing that routing loses (the figures of route-12 below).
 

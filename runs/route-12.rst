@@ -29,7 +29,7 @@ keeps 70% of Metal2 and Metal3 and 85% of Metal4 and Metal5, and converged after
     Metal5         1276083        165475           12.97%             0 /  0 /  0
     Total          4064555        980884           24.13%             0 /  0 /  0
 
-The congestion map (runs/pictures/congestion.png) shows Metal2 and Metal3 near full over the lanes' bands
+The congestion map (runs/pictures/congestion_grt12.png, made by make picture-congestion on grt-12) shows Metal2 and Metal3 near full over the lanes' bands
 and Metal4 in the middle channel. Pin access took 625 s, global routing 446 s, and the flow's repair on
 global-route parasitics 36 minutes, after which the flow SDC read setup -0.61 ns (21 endpoints, TNS -5.5 ns)
 and hold -0.16 ns, against 0.00 and 0.05 ns on placement parasitics after the tree. Antenna repair at

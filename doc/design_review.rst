@@ -61,7 +61,7 @@ First review
      - ``A_DOUT`` of all seven SRAMs goes straight into a register in the wrapper, beside the macro. Each SRAM's clock arrives no later than its read-data register's.
      - placed slow-corner timing of every ``A_DOUT`` path in func and bist, recorded in runs/
 
-Two further points were accepted as notes. A context's NCO is written only in its own phase, so the carrier loop latency moves in steps of three cycles; with the lane pipeline the bound is met with the new words in force from the sixth sample after the dump. The ADC data pads need about 2 ns of hold padding at the fast corner, since the data may change right at the edge.
+Two further points were accepted as notes. A context's NCO is written only in its own phase, so the carrier loop latency moves in steps of three cycles; with the lane pipeline the bound is met with the new words in force from the sixth sample after the dump. The ADC data pads need about 2 ns of hold padding at the fast corner, since the data may change right at the edge; the flow puts delay cells after them until hold is met (six on each pad in run-14).
 
 Second review
 -------------

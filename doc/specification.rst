@@ -236,13 +236,13 @@ The clk pad sits in the middle of the south side, and every register of the core
 
 Ahead of the tree, every clock gate with more than eight registers is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most eight within 80 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones, and the gated registers see the clock that much later than the free ones. The clones' enables are buffered, and the tree is then built on the root nets alone (``flow/cts_prepare.tcl``).
 
-The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. It counts the clock gate clones as macros, whose own clusters would span up to 1.5 mm, so the macro branch is clustered like the registers, eight within 80 um. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
+The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
 
-Behind the ADC and ring clock muxes the builder grows a tree for each domain. Their branches are shorter than the distance between buffers, so the builder hangs every cluster buffer on the root (32 of them). After the tree, every clock net over fanout 8 whose loads are all buffers is split by place into eights, each under a buffer of its own, which adds one buffer to every path below it and keeps the branch balanced. A leaf buffer whose registers all see the clock more than 0.25 ns before the median of the core registers then gets a buffer in front of it.
+Behind the ADC and ring clock muxes the builder grows a tree for each domain. Their branches are shorter than the distance between buffers, so the builder hangs every cluster buffer on the root (32 of them). After the tree, every clock net over fanout 8 whose loads are all buffers is split by place into eights, each under a buffer of its own, which adds one buffer to every path below it and keeps the branch balanced.
 
 In ``shift`` both muxes pass ``clk``, so the chains cross from the core tree into the ADC and ring trees and back, and capture paths cross between them. With the mux taking ``clk`` at a leaf of the core tree, the registers behind it would see the clock a mux and a tree later than the core registers (0.5 to 0.7 ns in run-14). So each mux's ``clk`` input moves up the core tree, one buffer at a time, until the median arrival of the registers behind the mux is no later than the core registers' median, in test mode (five buffers for the ADC mux and four for the ring mux in run-14). The tree is built without a non-default rule, since repair on a tree built with one can stop with ODB-0445.
 
-The scan enable and the ADC data reach their registers a pad's delay after their pins, but the clock reaches the registers a whole tree after its pin, so their hold checks fail by up to the tree's insertion delay (the ADC data change right after each edge of ``adc_clk`` and are taken on the other edge). After the tree, delay cells (``sg13g2_dlygate4sd3_1``) go in right after these pads, one at a time, until every path from the pad meets hold with the flow's margin (``flow/port_delay.tcl``): four after ``scan_en`` and six after each ADC data pad in run-14. The flow constraints bound ``scan_en`` at 20 ns, half of what scan shift leaves it, so that the delay fits.
+The scan enable and the ADC data reach their registers a pad's delay after their pins, but the clock reaches the registers a whole tree after its pin, so their hold checks fail by up to the tree's insertion delay (the ADC data change right after each edge of ``adc_clk`` and are taken on the other edge). After the tree, delay cells (``sg13g2_dlygate4sd3_1``) go in right after these pads, one at a time, until every path from the pad meets hold with the flow's margin (``flow/port_delay.tcl``): four after ``scan_en`` and six after each ADC data pad in run-14. The flow constraints bound ``scan_en`` at 8 ns, which leaves the delay cells little room, so repair takes some of them out again and pads the rest of the scan enable pins one by one.
 
 After the tree the flow SDC is read again with the clock tree marked as built. Only then are the generated clocks of the two muxes created, one for each input, because two generated clocks on one pin stop the tree builder. Setup and hold are then repaired on propagated clocks (``flow/cts_repair.tcl``).
 

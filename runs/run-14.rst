@@ -97,6 +97,11 @@ Detailed routing started from this database at 06:22 with eight threads.
 Next
 ----
 
-- Skew: advance the clock pins of the latest clock gate clones (such as lane 1's history read registers) by a
-  buffer, as the SRAMs are advanced, and let the SRAM advance use a buffer with room.
+- Skew: the latest clock gate clones cannot move up the tree, since every buffer above them already drives
+  eight loads. Clustering the clones like registers and holding back the earliest leaves took skew from 0.855
+  to 0.628 ns on this placement (runs/trials-14.rst); those changes wait on the branch next-run with the flow
+  SDC's wider test-pin bound, because either change would start run-14 over.
+- The SRAM advance should use a buffer with room (five leaf nets of nine loads).
 - The pad hold loop: one measured count for all ADC data pads.
+- The flow SDC bounds scan_en at 8 ns, so repair took hold delay out of the scan enable paths for setup, and
+  the tree step began its repair at -5.17 ns (11,765 endpoints). The bound is 20 ns on next-run.

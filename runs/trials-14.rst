@@ -28,7 +28,8 @@ leaves) lifts the earliest registers by about 0.1 ns. A tighter spread holds mor
 earliest register, which would need a second buffer. The latest register is then in the loop engine's
 magnitude stage at 2.79 ns.
 
-The flow now takes macro clusters of eight within 80 um (flow/cts.mk) and the early-leaf hold (0.25 ns,
-flow/clock_advance.tcl), from the next run. Skew stays over 0.6 ns on placement parasitics, and route-12 showed
+Macro clusters of eight within 80 um (flow/cts.mk) and the early-leaf hold (0.25 ns, flow/clock_advance.tcl)
+are committed on the branch next-run, together with the flow SDC's wider test-pin bound (20 ns), for the run
+after run-14. main keeps the flow that made run-14's databases, so that its routing can go on from them. Skew stays over 0.6 ns on placement parasitics, and route-12 showed
 extraction adding to it (1.17 ns at placement, 1.70 ns extracted), so the clock nets' own wires are next: a
 non-default rule of double width and spacing on the trunk.

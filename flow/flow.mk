@@ -68,8 +68,14 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/cts.done
-	$(ORFS) do-route
+# Global and detailed routing are stages of their own, so that a stopped detailed routing starts again from the
+# saved global route.
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
@@ -96,12 +102,13 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
 	    -rd keepout=$$keepout
 	touch $@
 
-.PHONY: synth floorplan global-place place cts route final gds
+.PHONY: synth floorplan global-place place cts grt route final gds
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
 gds: $(FLOW_STAMPS)/gds.done

@@ -154,7 +154,7 @@ SRAM models
 
 The sign-off configuration names our own simulation models of the two SRAM macros (``tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv`` and ``tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv``, around ``tb/twrx_sram_model.sv``), so the bench, the gate-level runs and the mutants all use them in place of the kit's. Without ``+sram_fault`` they behave exactly as the kit's functional model. ``A_BIST_EN`` selects every pin of the BIST port, a write merges the data into the word under the bit mask, a write with read enable also puts the merged word on ``A_DOUT``, ``A_DOUT`` holds while ``A_MEN`` is low or no read is made, and the cells and ``A_DOUT`` start unknown.
 
-We compared them with the kit's model side by side, with the same random inputs on both and ``A_DOUT`` of each size compared at every rising clock edge and in the middle of every cycle. The run took 200,000 cycles in Icarus, with all inputs unknown at the start and one input unknown in 1% of the cycles, and 1,000,000 cycles in Verilator with the memories filled with zeros and then with ones. Both ports saw every operation of the datasheet's tables (at least 18,000 of each in every run), writes under six classes of mask (all ones, all zeros, random, one bit set, one bit clear, whole bytes) and over 3,000 changes of ``A_BIST_EN`` in each run, with accesses beside them. No output differed. With a fault injected, the same comparison fails in both simulators.
+``make sram-models`` compares them with the kit's model side by side (``tests/sram_models_tb.sv``, in CI), with the same random inputs on both and ``A_DOUT`` of each size compared at every rising clock edge and in the middle of every cycle. The run took 200,000 cycles in Icarus, with all inputs unknown at the start and one input unknown in 1% of the cycles, and 1,000,000 cycles in Verilator with the memories filled with zeros and then with ones. Both ports saw every operation of the datasheet's tables (at least 18,000 of each in every run), writes under six classes of mask (all ones, all zeros, random, one bit set, one bit clear, whole bytes) and over 3,000 changes of ``A_BIST_EN`` in each run, with accesses beside them. No output differed. With a fault injected, the same comparison fails (``make sram-models-bad``).
 
 ``+sram_fault`` takes one entry per faulty SRAM, with commas between them:
 

@@ -92,7 +92,10 @@ Repair at global routing (36 minutes of the stage's 60) on the global router's p
 
 runs/pictures/congestion.png shows this database's congestion by layer: no tile over capacity, with Metal4 busiest in the middle channel between the SRAM rows and Metal5 at the rows' inner corners.
 
-Detailed routing started from this database at 06:22 with eight threads.
+Detailed routing started from this database at 06:22 with eight threads. After 10 minutes of pin access, its
+first iteration left 50,490 violations (route-12: 55,912) and its second 25,115 (route-12: 25,370). It was still
+in its third iteration when this record was written, and it ends with the session; the next run of the route
+stage starts again from the saved global route (flow.mk now makes global routing a stage of its own).
 
 Next
 ----

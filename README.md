@@ -28,7 +28,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | global routing | no overflow | none; 9.10 m of wire | grt-14 (3a625b1); grt-13 overflowed and was stopped (runs/grt-13.rst) |
 | detailed routing, DRC of the router | clean | no violations; one antenna left (net9620, ratio 345 against 200) | route-12, signoff-12 |
 | LVS | clean | passes, 25 of 25 items | signoff-12 lvs |
-| DRC of the kit's decks | clean | missed on route-12: the density deck found Metal2 under 35% over the die and under 25% in ten 800 um windows, and 98 fill-to-fill spacing errors on Metal2 to Metal5; two of the six parts of the main deck did not finish. The new fill, run on route-12's GDS with the kit's decks directly, passes the density deck (Metal2 40.15%) and the fill spacing rules; Pad.fR markers come from the kit's I/O cell and bond pad, which sign-off notes and does not count | signoff-12 drc; fill of b682410 |
+| DRC of the kit's decks | clean | missed on route-12: the density deck found Metal2 under 35% over the die and under 25% in ten 800 um windows, and 98 fill-to-fill spacing errors on Metal2 to Metal5; two of the six parts of the main deck did not finish. With the new fill on route-12's GDS, the density part of `signoff run --only drc` finds nothing (Metal2 40.15%) and the kit's fill spacing rules, run directly, find nothing; Pad.fR markers come from the kit's I/O cell and bond pad, which sign-off notes and does not count | signoff-12 drc; fill of b682410 |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | missed: 1.70 ns and 3.97 ns at slow on extracted parasitics (1.29 and 2.72 ns typical, 1.02 and 1.98 ns fast) on route-12; run-14's tree reads 0.84 and 2.91 ns on placement parasitics, with 98% of the registers within 0.52 ns | signoff-12 with clock_report.tcl; cts-14 |
 | SRAM clocks before their read-data registers | every SRAM | met, by 0.29 ns (slow), 0.12 ns (typical), 0.03 ns (fast) | signoff-12 with clock_report.tcl |

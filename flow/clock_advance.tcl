@@ -182,3 +182,68 @@ proc twrx_split_clock_fanout {buffer_master limit} {
   global_connect
   return $split
 }
+
+# Early leaves
+# A leaf buffer whose registers all see the clock well before the core's median gets a buffer in front of it,
+# which holds its whole group back by one buffer's delay.
+proc twrx_trim_early_leaves {buffer_master spread} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set behind {}
+  foreach inst [$block getInsts] {
+    if {[string match *_clock_mux/u_mux [$inst getName]]} {
+      foreach name [twrx_mux_registers $inst] {
+        dict set behind [string map {\\ ""} $name] 1
+      }
+    }
+  }
+  set arrival {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $behind $name]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      dict set arrival $name [expr {1e9 * [$path arrival]}]
+    }
+  }
+  set all [lsort -real [dict values $arrival]]
+  set median [lindex $all [expr {[llength $all] / 2}]]
+
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $arrival $name]} {
+        lappend times [dict get $arrival $name]
+      }
+    }
+    if {$driver eq "" || ![llength $times] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {[tcl::mathfunc::max {*}$times] >= $median - $spread} continue
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set name "[$driver getName]_hold"
+    set buffer [odb::dbInst_create $block $master $name]
+    set between [odb::dbNet_create $block $name]
+    $between setSigType CLOCK
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $between
+    $input disconnect
+    $input connect $between
+    incr held
+  }
+  global_connect
+  puts [format "Early clock leaves: %d held back by a buffer (registers' median %.3f ns)" $held $median]
+  estimate_parasitics -placement
+}

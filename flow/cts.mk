@@ -11,12 +11,13 @@ export TWRX_GATE_SINKS = 8
 export TWRX_GATE_SPAN = 80
 
 # Clock tree
-# The tree is built from these flags, and cts_prepare.tcl adds the root nets. Liberty's fanout limit of 8 binds
+# The tree is built from these flags, and cts_prepare.tcl adds the root nets. The clock gate clones count as
+# macros to the tree builder, whose own macro clusters span up to 1.5 mm, so they are clustered like registers. Liberty's fanout limit of 8 binds
 # the leaves too, so clusters hold eight sinks at most. The trunk from the south pad is buffered every 400 um:
 # its wire delay is small beside a buffer's, and at 200 um the trunk took 13 buffers to the farthest leaf. The
 # trunk takes no non-default rule, since repair after a tree built with one can stop with ODB-0445.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 80 -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none
 # Repair waits for the tree-built constraints, which the hook reads again from the flow SDC.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -4,8 +4,8 @@
 # generated clocks, and setup and hold are repaired on propagated clocks.
 # The SRAMs' clock pins move one buffer up the tree first (clock_advance.tcl), so that each SRAM takes its clock
 # ahead of the registers that capture its read data. Once the constraints are read, clock nets over the fanout
-# limit are split, and each clock mux takes clk from as high up the core tree as its registers need to match
-# the core registers in test mode.
+# limit are split, leaves well ahead of the median are held back a buffer, and each clock mux takes clk from as
+# high up the core tree as its registers need to match the core registers in test mode.
 source [file join [file dirname [info script]] clock_advance.tcl]
 twrx_advance_sram_clocks
 
@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TWRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 twrx_split_clock_fanout sg13g2_buf_16 8
+twrx_trim_early_leaves sg13g2_buf_8 0.25
 twrx_balance_test_clocks
 
 source [file join [file dirname [info script]] port_delay.tcl]

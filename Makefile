@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/netsim.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/eco.mk
 
 # model and vectors
 vectors:

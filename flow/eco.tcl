@@ -1,0 +1,389 @@
+# One ECO round on the routed die: repair on extracted parasitics, then route what changed
+
+# A session either measures a database (ECO_OUTPUT empty) or repairs one on the parasitics that the previous
+# session extracted (ECO_PARASITICS), writes the result and then measures that.
+set stage $::env(ECO_STAGE)
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : ""}]
+set reports $::env(REPORTS_DIR)
+set started [clock seconds]
+
+proc elapsed {} {
+  return "[expr {([clock seconds] - $::started) / 60}] min"
+}
+
+# Libraries and database
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Constraints
+# The flow SDC is read with the tree built, as in the repair after clock tree synthesis, so that the clock
+# muxes get their generated clocks and every clock is propagated.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Via resistance
+# The technology LEF and the platform's setRC.tcl give every cut about 2 ohm. Extraction takes the kit's
+# values, so that it matches sign-off's, and the estimates for rerouted nets take them too.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+foreach {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {layer ohms} $cut_ohms {
+  if {$layer ne "Cont"} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Extraction
+# One OpenRCX model serves both corners. Sign-off scales its capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, and keeps the resistance, so the same factors are applied here before each SPEF is
+# written. Note that extract_parasitics reorders every wire of the block, and the detailed router then reads
+# some turns at SRAM pins as diagonal segments (DRT-1010). A session therefore extracts only once its database
+# has been written.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_scale {slow 1.12 fast 0.88}
+
+proc extract_corners {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  set applied 1.0
+  foreach corner $::env(CORNERS) {
+    set factor [dict get $::cap_scale $corner]
+    adjust_rc -cc_factor [expr {$factor / $applied}] -gndc_factor [expr {$factor / $applied}]
+    set applied $factor
+    write_spef ${prefix}_$corner.spef
+  }
+}
+
+proc read_corners {prefix} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Figures
+# The output pads' outside pins carry the board loads, which lie beyond the pads' own Liberty limits and are
+# judged against their delay tables instead, so they are left out of the slew and load counts. Antenna diodes
+# are left out of the fanout count, and so are tie cells, whose outputs never switch.
+set pad_pins {u_pad_ring_sdo/pad u_pad_ring_irq/pad u_pad_scan_out*/pad}
+
+proc limit_violators {check} {
+  set file $::env(OBJECTS_DIR)/eco_$check.rpt
+  report_check_types -$check -violators -max_count 1000000 -no_line_splits > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [lindex $line 0]
+    set excepted 0
+    foreach pattern $::pad_pins {
+      if {[string match $pattern $pin]} { set excepted 1 }
+    }
+    if {!$excepted} { lappend pins $pin }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc fanout_violators {} {
+  set drivers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [$master getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads <= 8} continue
+    set master [[$driver getInst] getMaster]
+    if {![$master isPad] && ![string match sg13g2_tie* [$master getName]]} {
+      lappend drivers [$driver getName]
+    }
+  }
+  return $drivers
+}
+
+proc worst_by_role {path_delay roles} {
+  set worst ""
+  foreach end [sta::find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max 1.0] {
+    if {[$end check_role] ni $roles} continue
+    set slack [$end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { return "none" }
+  return [format %.3f [expr {$worst * 1e9}]]
+}
+
+proc slack_summary {} {
+  set line ""
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      append line [format " %s_%s %.3f" $check $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+    }
+  }
+  append line [format " setup_tns %.2f hold_tns %.2f" [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  return $line
+}
+
+proc report_figures {stage} {
+  set line "$stage:[slack_summary]"
+  append line " recovery [worst_by_role max recovery] removal [worst_by_role min removal]"
+  set slew [limit_violators max_slew]
+  set cap [limit_violators max_capacitance]
+  set fanout [fanout_violators]
+  append line " slew [llength $slew] cap [llength $cap] fanout [llength $fanout]"
+  puts "ECO figures $line"
+  set stream [open $::reports/eco_figures.txt a]
+  puts $stream $line
+  close $stream
+  set report $::reports/eco_$stage.rpt
+  report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 20 -format end -scenes slow >> $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  puts "Slew violators: [lrange $slew 0 19]"
+  puts "Load violators: [lrange $cap 0 19]"
+  puts "Fanout violators: [lrange $fanout 0 19]"
+}
+
+# Clock drivers over the fanout limit
+# Repair leaves clock nets alone, and the tree builder left some roots driving 16 or 32 buffers against
+# Liberty's limit of 8. Each such driver is cloned beside its loads, split into groups of 8 at most by halving
+# along the longer side, and every clone takes the same input, so the tree keeps its depth.
+proc split_loads {iterms} {
+  if {[llength $iterms] <= 8} { return [list $iterms] }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc split_clock_driver {inst} {
+  set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  set input [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} { return 0 }
+  set groups [split_loads $loads]
+  set count 0
+  foreach group [lrange $groups 1 end] {
+    incr count
+    set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_split$count]
+    set clone_net [odb::dbNet_create $::block [$net getName]_split$count]
+    $clone_net setSigType [$net getSigType]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+  }
+  return $count
+}
+
+# Snapshot of placement and connectivity
+# What repair and legalization change is found by comparison: a net whose pins changed or moved loses its
+# wire and is routed again, and every other wire stays.
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  return [list $cells $nets]
+}
+
+proc changed_cells {before} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend cells $inst }
+  }
+  return $cells
+}
+
+proc changed_nets {snapshot} {
+  lassign $snapshot cells nets
+  set changed [dict create]
+  foreach inst [changed_cells $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} {
+      dict set changed $name $net
+    }
+  }
+  return [dict values $changed]
+}
+
+# Measurement alone
+set spef_prefix $::env(OBJECTS_DIR)/eco_$stage
+if {$output eq ""} {
+  extract_corners $spef_prefix
+  read_corners $spef_prefix
+  report_figures $stage
+  exit
+}
+
+# Parasitics of the input
+read_corners $::env(ECO_PARASITICS)
+
+# Estimates for changed nets
+# read_spef leaves the resizer without a parasitics source, and with none it sees every net that it changes as
+# unloaded. It is given the placement source instead: nets that repair changes get Steiner estimates, every
+# other net keeps its extracted parasitics.
+est::set_parasitics_src placement
+
+# Repair on Steiner estimates
+# On a routed design repair_timing switches to the global router's routes, which this session lacks, and then
+# inserts no buffer at all (RSZ-0075). The design is shown to it as placed while it runs.
+proc repair_timing_placed {args} {
+  rename ::design_is_routed ::design_is_routed_really
+  proc ::design_is_routed {args} { return 0 }
+  set status [catch { repair_timing {*}$args } message]
+  rename ::design_is_routed {}
+  rename ::design_is_routed_really ::design_is_routed
+  if {$status} { error $message }
+}
+
+# Fill out
+remove_fillers
+set before [snapshot]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Clock fanout
+set clones 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf* [$inst getName]] || [$master getType] ne "CORE"} continue
+  incr clones [split_clock_driver $inst]
+}
+puts "ECO $stage: $clones clock buffer clones"
+
+# Slew, load and fanout
+# The margins cover the nets that repair estimates rather than reads from the SPEF.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts "ECO $stage repair_design: [elapsed]"
+puts "ECO $stage estimate:[slack_summary]"
+
+# Setup, then hold
+repair_timing_placed -setup -setup_margin 0.1 -repair_tns 100 -verbose
+puts "ECO $stage repair_timing -setup: [elapsed]"
+puts "ECO $stage estimate:[slack_summary]"
+repair_timing_placed -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
+puts "ECO $stage repair_timing -hold: [elapsed]"
+puts "ECO $stage estimate:[slack_summary]"
+
+# Legalization
+# Only new and resized cells may move: every other placed cell is locked for the legalizer and placed again
+# after it.
+set resized [changed_cells [lindex $before 0]]
+set movable [dict create]
+foreach inst $resized {
+  dict set movable $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+set rewired [changed_nets $before]
+foreach net $rewired {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO $stage: [llength $resized] new or changed cells, [llength $rewired] nets to route again"
+
+# Global route of the changed nets
+# The global router takes the remaining wires as blockages, and a few gcells at pins stay over capacity
+# however long it iterates, so it stops after a few passes and leaves them to the detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+puts "ECO $stage global_route -end_incremental: [elapsed]"
+
+# Detailed route
+set route_arguments [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $reports/eco_${stage}_route_drc.rpt]
+detailed_route {*}$route_arguments
+puts "ECO $stage detailed_route: [elapsed]"
+
+# Antennas
+# Rerouted long nets can break the antenna rule again, so diodes and another detailed route follow, three
+# times at most.
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  puts "ECO $stage antenna pass $pass: [elapsed]"
+}
+check_antennas -report_file $reports/eco_${stage}_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
+puts "ECO $stage written: [elapsed]"
+
+# Measurement of the result
+extract_corners $spef_prefix
+read_corners $spef_prefix
+report_figures $stage
+puts "ECO $stage done: [elapsed]"

@@ -23,3 +23,6 @@ grt-13,2026-12-21,08ec9cf,global_route,0.051,0.0,-0.962,6334,,4545083,,,gate clo
 place-14,2026-12-22,864a420,detail_place,0.001,0.0,,,,4545083,,,RTL of 864a420 (arbiter mask decoded; scan_out on 16 mA pads); repair 40% inside the slew and 25% inside the load limits; func at slow with ideal clocks met (worst clk path +0.001 ns); the flow SDC's worst after placement repair -0.087 ns
 cts-14,2026-12-22,3a625b1,cts,-0.226,-9.7,0.05,,,4545083,,,gate clones; clock nets over fanout 8 split; test-clock muxes moved up the core tree (ADC 3.10 -> 2.34 ns and ring 2.97 -> 2.35 ns against the core median of 2.44 ns); delay cells after the scan_en (4) and ADC data (6 each) pads; 1985 hold buffers; skew 0.84 ns and insertion 2.91 ns at slow (placement parasitics)
 grt-14,2026-12-22,3a625b1,global_route,-0.080,-0.4,-0.018,0,,4545083,,,single grid with two-cut stacks routed globally without overflow in 10 extra iterations (9.10 m); repair at global routing took setup from -0.708 to -0.080 ns and hold from -0.943 to -0.018 ns on the flow SDC; antenna repair to 0
+place-15,2026-12-22,8bac05c,detail_place,0.029,0.0,,,,4545083,,,frozen RTL (81058 cells) with the 20 ns test-pin bound; func at slow with ideal clocks met (worst clk path +0.029 ns); flow SDC -0.082 ns
+cts-15,2026-12-22,8bac05c,cts,-0.282,-4.1,0.05,,,4545083,,,clones clustered in eights within 80 um; 30 early leaves held back; scan_en 3 pad delay cells; 2110 hold buffers; skew 0.765 ns and insertion 2.903 ns at slow (placement parasitics); two leaf nets of nine loads
+grt-15,2026-12-22,8bac05c,global_route,-0.047,-0.1,-0.710,0,,4545083,,,no overflow (9.12 m); setup repaired to -0.047 ns; hold repair stopped at -0.710 ns by the tool's DRT-9419 (parasitics update after a repair move); no database written

@@ -54,6 +54,8 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Wire and via parasitics for every stage's estimates: the platform's, scaled per corner, with the kit's cuts
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20

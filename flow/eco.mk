@@ -12,12 +12,13 @@ ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BUILD ?= build/eco
 ECO_VARIANT ?= eco
 ECO_ROUNDS ?= 1
+ECO_THREADS ?= 8
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=4
+  WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
+ECO_SOURCES = flow/eco.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
 
 .PHONY: eco eco-final
 eco: $(ECO_RESULTS)/6_1_fill.odb

@@ -29,19 +29,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Via resistance
-# The technology LEF and the platform's setRC.tcl give every cut about 2 ohm. Extraction takes the kit's
-# values, so that it matches sign-off's, and the estimates for rerouted nets take them too.
+# Via resistance and estimates
+# The technology LEF gives every cut about 2 ohm. Extraction takes the kit's values, so that it matches
+# sign-off's, and the estimates for rerouted nets take the flow's parasitics (the kit's cuts, and wire
+# capacitance scaled per corner as sign-off scales it).
 set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 foreach {layer ohms} $cut_ohms {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach {layer ohms} $cut_ohms {
-  if {$layer ne "Cont"} {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-  }
-}
+source $::env(LAYER_PARASITICS_FILE)
 
 # Extraction
 # One OpenRCX model serves both corners. Sign-off scales its capacitance by 1.12 at the slow corner and by
@@ -368,9 +364,11 @@ puts "ECO $stage detailed_route: [elapsed]"
 
 # Antennas
 # Rerouted long nets can break the antenna rule again, so diodes and another detailed route follow, three
-# times at most.
+# times at most. The diodes' incremental global route meets the same few full gcells at pins as the round's
+# own, and without -allow_congestion it stopped the round on route-16 with GRT-0232 after 39 nets had taken
+# 91 diodes; the detailed router then resolves those gcells as it did the round's.
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_arguments
   puts "ECO $stage antenna pass $pass: [elapsed]"
 }

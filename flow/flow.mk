@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 8
 # Stage inputs
 SYNTH_INPUTS = flow/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/twrx_flow.sdc constraints/twrx_common.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pad.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl \
-  flow/macro_place.tcl flow/pdn.tcl
+  flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/clone_gates.tcl flow/cts_repair.tcl flow/clock_advance.tcl \
   flow/port_delay.tcl

@@ -220,7 +220,9 @@ proc twrx_split_clock_fanout {buffer_master limit} {
 
 # Early leaves
 # A leaf buffer whose registers all see the clock well before the core's median gets a buffer in front of it,
-# which holds its whole group back by one buffer's delay.
+# which holds its whole group back by one buffer's delay. The SRAMs' clock nets are left alone: on cts-16 this
+# step held back six of the seven SRAMs' own clock buffers, which undid their advance, and the lane 2 code SRAM
+# was then clocked 0.20 ns after its read-data registers once routed (signoff-16).
 proc twrx_trim_early_leaves {buffer_master spread} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -232,6 +234,13 @@ proc twrx_trim_early_leaves {buffer_master spread} {
       foreach name [twrx_mux_registers $inst] {
         dict set behind [string map {\\ ""} $name] 1
       }
+    }
+  }
+  # SRAM clock pins take no part: their nets are meant to be early (twrx_advance_sram_clocks).
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name {A_CLK A_BIST_CLK} {
+      dict set behind "[$inst getName]/$pin_name" 1
     }
   }
   set arrival {}
@@ -281,4 +290,72 @@ proc twrx_trim_early_leaves {buffer_master spread} {
   global_connect
   puts [format "Early clock leaves: %d held back by a buffer (registers' median %.3f ns)" $held $median]
   estimate_parasitics -placement
+}
+
+# SRAMs still late
+# Two buffers up the tree are not enough for an SRAM far from the clk pad: on route-16 the result SRAM, at the
+# core's north edge, was clocked 0.21 ns after its read-data registers at the slow corner. Once the tree's other
+# edits are made, each SRAM whose clock pins arrive less than the margin ahead of the earliest of its wrapper's
+# read_data registers has its own buffer's input moved one more buffer up the tree, at most max_levels times,
+# and never onto a net that already has fanout_limit loads. Placement estimates at this step read the SRAMs'
+# clocks earlier than extraction does once routed: cts-16's tree, measured so, had the lane 2 code SRAM 0.15 ns
+# and the result SRAM 0.06 ns ahead of their first read-data registers, and route-16 had them 0.20 and 0.21 ns
+# behind; the margin allows for that.
+proc twrx_pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { return "" }
+  return [expr {1e9 * [$path arrival]}]
+}
+
+proc twrx_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+proc twrx_advance_late_srams {margin max_levels fanout_limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set clock_pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set wrapper [string range $macro 0 [expr {[string last / $macro] - 1}]]
+    set captures {}
+    foreach pin $clock_pins {
+      set name [string map {\\ ""} [get_full_name $pin]]
+      if {[string first "$wrapper/read_data\[" $name] == 0} { lappend captures $pin }
+    }
+    if {![llength $captures]} continue
+    # The SRAM's own buffer drives both clock pins (twrx_advance_sram_clocks).
+    set driver ""
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match *_clkbuf* [$driver getName]]} continue
+    set input [$driver findITerm A]
+    for {set level 0} {1} {incr level} {
+      set capture [tcl::mathfunc::min {*}[lmap pin $captures { twrx_pin_arrival $pin }]]
+      set sram [tcl::mathfunc::max {*}[lmap name {A_CLK A_BIST_CLK} { twrx_pin_arrival [get_pins $macro/$name] }]]
+      puts [format "SRAM clock: %s +%d levels, SRAM %.3f ns, first of %d read-data registers %.3f ns" $wrapper \
+        $level $sram [llength $captures] $capture]
+      if {$capture - $sram >= $margin || $level >= $max_levels} break
+      # The buffer one level up drives the net that the SRAM's buffer would join.
+      set upstream_driver ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set upstream_driver [$iterm getInst] }
+      }
+      if {$upstream_driver eq "" || ![string match sg13g2_buf_* [[$upstream_driver getMaster] getName]]} break
+      if {[twrx_net_loads [[$upstream_driver findITerm A] getNet]] >= $fanout_limit} {
+        puts "SRAM clock: $wrapper stays, the net one level up already has $fanout_limit loads"
+        break
+      }
+      if {[twrx_advance_clock_pin $input 1] == 0} break
+      estimate_parasitics -placement
+      sta::find_timing_cmd 1
+    }
+  }
 }

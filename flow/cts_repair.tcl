@@ -4,6 +4,8 @@
 # generated clocks, and setup and hold are repaired on propagated clocks.
 # The SRAMs' clock pins move two buffers up the tree first and take a local buffer each (clock_advance.tcl), so
 # that each SRAM takes its clock ahead of the registers that capture its read data, with a sharp edge. Once the
+# tree's other edits are made, an SRAM still less than 0.35 ns ahead of its first read-data register on the
+# slow estimates moves up further, three buffers at most. Once the
 # constraints are read, clock nets over the fanout limit are split, leaves well ahead of the median are held
 # back a buffer, and each clock mux takes clk from as high up the core tree as its registers need to match the
 # core registers in test mode.
@@ -15,6 +17,7 @@ read_sdc $::env(TWRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 twrx_split_clock_fanout sg13g2_buf_16 8
 twrx_trim_early_leaves sg13g2_buf_8 0.25
+twrx_advance_late_srams 0.35 3 8
 twrx_balance_test_clocks
 
 source [file join [file dirname [info script]] port_delay.tcl]

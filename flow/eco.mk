@@ -1,43 +1,52 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
-# Status: not yet a stage of 'make signoff'. Its rounds have run only as trials on an earlier routed database,
-# and no round has yet ended with a clean detailed route, so the sign-off chain still streams the flow's own
-# 6_final.odb. 'make eco ECO_INPUT=...' runs it by hand.
-
+# The signed-off layout is this stage's: sign-off, the pictures, the netlist simulations and the hand-off views
+# read the ECO variant's results (LAYOUT_RESULTS).
+#
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
-# final report writes 6_final.odb, .def, .v and .spef, and do-gds streams the GDS. Every step is an OpenROAD
-# session of its own: the input is measured first, and each round repairs on the parasitics that the session
-# before it extracted.
-ECO_INPUT ?= $(FLOW_RESULTS)/6_final.odb
-ECO_BUILD ?= build/eco
-ECO_VARIANT ?= eco
-ECO_ROUNDS ?= 1
-ECO_THREADS ?= 8
+# final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
+# Every step is an OpenROAD session of its own: the input is measured first, and each round repairs on the
+# parasitics that the session before it extracted, then routes what changed, and measures its result.
+ECO_BUILD = build/eco
+ECO_VARIANT = eco
+ECO_ROUNDS = 1
+ECO_THREADS = 8
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
+ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
+LAYOUT_RESULTS = $(ECO_RESULTS)
 
-.PHONY: eco eco-final
-eco: $(ECO_RESULTS)/6_1_fill.odb
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
+	$(content_stamp)
+$(FLOW_STAMPS)/eco_gds.sha: $(FLOW_STAMPS)/eco.sha $(GDS_INPUTS) flow-always
+	$(content_stamp)
 
-$(ECO_OBJECTS)/eco_0_slow.spef: $(ECO_INPUT) $(ECO_SOURCES)
-	rm -f $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)/eco_figures.txt
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_0 ECO_STAGE=0 ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=
+# Measurement of the routed die (round 0), then each round on the parasitics of the one before
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_0 ECO_STAGE=0 ECO_INPUT=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_OUTPUT=
+	input=$(abspath $(FLOW_RESULTS))/6_final.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_STAGE=$$round ECO_INPUT=$$input \
+	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) ECO_OUTPUT=$(abspath $(ECO_RESULTS))/eco_$$round.odb || exit 1; \
+	  input=$(abspath $(ECO_RESULTS))/eco_$$round.odb; \
+	done
+	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_final.sdc
+	touch $@
 
-$(ECO_RESULTS)/eco_1.odb: $(ECO_OBJECTS)/eco_0_slow.spef
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_1 ECO_STAGE=1 ECO_INPUT=$(abspath $(ECO_INPUT)) \
-	  ECO_PARASITICS=$(ECO_OBJECTS)/eco_0 ECO_OUTPUT=$(abspath $@)
+# The flow's final report (with the final stage's renaming), then the seal ring, stream-out and fill
+$(FLOW_STAMPS)/eco_gds.done: $(FLOW_STAMPS)/eco_gds.sha $(FLOW_STAMPS)/eco.done
+	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_prepare.tcl do-6_report
+	$(call stream_gds,$(ECO_RESULTS),$(ECO_ORFS),$(ECO_BUILD)/seal)
+	touch $@
 
-$(ECO_RESULTS)/eco_2.odb: $(ECO_RESULTS)/eco_1.odb
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_2 ECO_STAGE=2 ECO_INPUT=$(abspath $<) \
-	  ECO_PARASITICS=$(ECO_OBJECTS)/eco_1 ECO_OUTPUT=$(abspath $@)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_$(ECO_ROUNDS).odb
-	cp $< $@
-	cp $(<:.odb=.sdc) $(@:.odb=.sdc)
-
-eco-final: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report
+.PHONY: eco eco-gds
+eco: $(FLOW_STAMPS)/eco.done
+eco-gds: $(FLOW_STAMPS)/eco_gds.done

@@ -95,18 +95,24 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sha $(FLOW_STAMPS)/route.done
 # the database's routing obstructions.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-SEAL_RING = $(CURDIR)/$(FLOW_BUILD)/seal/sealring.gds
 FINAL_GDS = $(FLOW_RESULTS)/twrx_chip.gds
 
-$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
-	mkdir -p $(dir $(SEAL_RING))
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/die_side.tcl > $(FLOW_BUILD)/seal/die_side.log
-	side=$$(sed -n 's/^die side //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$side"; \
-	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING)
-	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
-	keepout=$$(sed -n 's/^keep-out //p' $(FLOW_BUILD)/seal/die_side.log); test -n "$$keepout"; \
-	  $(KLAYOUT_KIT) -r scripts/fill.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_gds=$(FINAL_GDS) \
+# stream_gds: the seal ring for the die's side, stream-out with the seal ring merged, then density fill into
+# twrx_chip.gds. Arguments: the results folder, the ORFS command for its variant, the seal ring's folder.
+define stream_gds
+	mkdir -p $(3)
+	FINAL_ODB=$(1)/6_final.odb $(OPENROAD) scripts/die_side.tcl > $(3)/die_side.log
+	side=$$(sed -n 's/^die side //p' $(3)/die_side.log); test -n "$$side"; \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	    -rd output=$(CURDIR)/$(3)/sealring.gds
+	$(2) SEAL_GDS=$(CURDIR)/$(3)/sealring.gds do-gds
+	keepout=$$(sed -n 's/^keep-out //p' $(3)/die_side.log); test -n "$$keepout"; \
+	  $(KLAYOUT_KIT) -r scripts/fill.py -rd in_gds=$(1)/6_final.gds -rd out_gds=$(1)/twrx_chip.gds \
 	    -rd keepout=$$keepout
+endef
+
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha $(FLOW_STAMPS)/final.done
+	$(call stream_gds,$(FLOW_RESULTS),$(ORFS),$(FLOW_BUILD)/seal)
 	touch $@
 
 .PHONY: synth floorplan global-place place cts grt route final gds
@@ -144,18 +150,19 @@ place-report: place
 	  REPORT_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.rpt || exit 1; \
 	done
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the mode SDCs
+# Hand-off views of the signed-off layout (the ECO stage's): GDS, LEF, Liberty for each corner, netlist, SPEF and
+# the mode SDCs
 VIEWS_DIR = build/views
 .PHONY: views
-views: gds
+views: eco-gds
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
-	  FLOW_RESULTS=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \
+	  FLOW_RESULTS=$(LAYOUT_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \
 	    > $(VIEWS_DIR)/views_$$corner.log || exit 1; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/twrx_chip.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/twrx_chip.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/twrx_chip.spef
+	cp $(LAYOUT_RESULTS)/twrx_chip.gds $(VIEWS_DIR)/twrx_chip.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/twrx_chip.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/twrx_chip.spef
 	cp constraints/twrx_func.sdc constraints/twrx_shift.sdc constraints/twrx_bist.sdc constraints/twrx_common.sdc \
 	  constraints/twrx_synchronizers.sdc $(VIEWS_DIR)/
 

@@ -3,15 +3,17 @@ include = "signoff/twrx_chip.limits.toml"
 design = "design.json"
 patience = 6
 
-# The flow's build folder and its final stage; a run on another build names them with -D.
+# The flow's build folder, the folder of the signed-off layout (the ECO stage's results) and its final stage; a run
+# on another build names them with -D.
 [vars]
 flow = "build/flow"
+layout = "build/eco/results/ihp-sg13g2/twrx_chip/eco"
 stage = "6_final"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/twrx_chip/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/twrx_chip/base/$stage.odb"
-gds = "$flow/results/ihp-sg13g2/twrx_chip/base/twrx_chip.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/twrx_chip.gds"
 
 # Scan is stitched after synthesis, so functional comparison holds scan_en low and leaves the chain ends out.
 [[inserted]]

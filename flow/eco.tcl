@@ -216,6 +216,72 @@ proc split_clock_driver {inst} {
   return $count
 }
 
+# Stray clock sinks
+# The tree builder hangs some registers straight on a net of its upper levels, among the leaf buffers that the
+# net drives. Where such a net is long, the register sees a slow edge: on route-16, u_core/u_engine/product_q[30]
+# sat 230 um from its driver on a 0.38 pF net and saw 0.55 ns at the slow corner and 0.47 ns at the typical one,
+# against sign-off's clock slew limit of 0.15 ns there. A register whose clock pin sees more than the threshold
+# at the slow corner moves to the nearest leaf net that the same net feeds, if that leaf has fewer than eight
+# loads; it is then clocked one buffer later, as its neighbours are, and the repair that follows sees it so.
+proc twrx_leaf_net {iterm} {
+  set net [[[$iterm getInst] findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return "" }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { return "" }
+    incr loads
+  }
+  if {$loads >= 8} { return "" }
+  return $net
+}
+
+proc twrx_move_stray_clock_sinks {threshold} {
+  set moved 0
+  set stayed 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set leaf [twrx_leaf_net $iterm]
+        if {$leaf ne ""} { lappend leaves [list $iterm $leaf] }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp* $master]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks] || ![llength $leaves]} continue
+    foreach sink $sinks {
+      set name [string map {\\ ""} "[[$sink getInst] getName]/CLK"]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew <= $threshold} continue
+      lassign [$sink getAvgXY] found x y
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf buffer leaf_net
+        if {[twrx_leaf_net $buffer] eq ""} continue
+        lassign [$buffer getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf_net] }
+      }
+      if {$best eq ""} {
+        incr stayed
+        puts [format "Stray clock sink: %s (%.3f ns) stays, no leaf with room" $name $slew]
+        continue
+      }
+      $sink disconnect
+      $sink connect [lindex $best 1]
+      incr moved
+      puts [format "Stray clock sink: %s (%.3f ns) to %s, %.0f um away" $name $slew [[lindex $best 1] getName] \
+        [expr {[lindex $best 0] / 1000.0}]]
+    }
+  }
+  return [list $moved $stayed]
+}
+
 # Snapshot of placement and connectivity
 # What repair and legalization change is found by comparison: a net whose pins changed or moved loses its
 # wire and is routed again, and every other wire stays.
@@ -305,6 +371,8 @@ foreach inst [$block getInsts] {
   incr clones [split_clock_driver $inst]
 }
 puts "ECO $stage: $clones clock buffer clones"
+lassign [twrx_move_stray_clock_sinks 0.16] moved stayed
+puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed left"
 
 # Slew, load and fanout
 # The margins cover the nets that repair estimates rather than reads from the SPEF.

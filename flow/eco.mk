@@ -6,7 +6,7 @@
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
 # Every step is an OpenROAD session of its own: the input is measured first, and each round repairs on the
-# parasitics that the session before it extracted, then routes what changed, and measures its result.
+# parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
 ECO_ROUNDS = 1
@@ -35,6 +35,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_STAGE=$$round ECO_INPUT=$$input \
 	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) ECO_OUTPUT=$(abspath $(ECO_RESULTS))/eco_$$round.odb || exit 1; \
 	  input=$(abspath $(ECO_RESULTS))/eco_$$round.odb; \
+	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$${round}_measure ECO_STAGE=$$round ECO_INPUT=$$input ECO_OUTPUT= \
+	    || exit 1; \
 	done
 	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -439,33 +439,65 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion
 puts "ECO $stage global_route -end_incremental: [elapsed]"
 
 # Detailed route
-set route_arguments [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $reports/eco_${stage}_route_drc.rpt]
-detailed_route {*}$route_arguments
-puts "ECO $stage detailed_route: [elapsed]"
+proc route_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
+set route_arguments [list -or_seed $::env(OR_SEED) -verbose 1]
+set route_report $reports/eco_${stage}_route_drc.rpt
+detailed_route {*}$route_arguments -output_drc $route_report
+puts "ECO $stage detailed_route: [route_violations $route_report] violations, [elapsed]"
+
+# The routed round, filled, is kept as it stands before any antenna pass.
+proc finish_layout {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+finish_layout
+set routed [file rootname $output]_routed.odb
+write_db $routed
+write_sdc -no_timestamp [file rootname $routed].sdc
+puts "ECO $stage routed round written: [elapsed]"
 
 # Antennas
-# Rerouted long nets can break the antenna rule again, so diodes and another detailed route follow, three
-# times at most. The diodes' incremental global route meets the same few full gcells at pins as the round's
-# own, and without -allow_congestion it stopped the round on route-16 with GRT-0232 after 39 nets had taken
-# 91 diodes; the detailed router then resolves those gcells as it did the round's.
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+# Rerouted long nets can break the antenna rule again, so diodes and another detailed route follow, twice at
+# most. The diodes' incremental global route meets the same full gcells at pins as the round's own: without
+# -allow_congestion it stopped the round on route-16 with GRT-0232 after 39 nets had taken 91 diodes, and with
+# it the pass's guides crossed SRAMs, where the detailed router left 146 to 181 shorts with the SRAM grid's
+# Metal5 straps after 60 iterations. So each pass's detailed route is bounded, and a pass that leaves any
+# routing violation is dropped: the round then keeps its routed database, with the antenna violations that
+# check_antennas lists, rather than shorts.
+check_antennas -report_file $reports/eco_${stage}_antennas_routed.log
+set kept routed
+for {set pass 1} {$pass <= 2 && [check_antennas]} {incr pass} {
+  remove_fillers
   repair_antennas -allow_congestion
-  detailed_route {*}$route_arguments
-  puts "ECO $stage antenna pass $pass: [elapsed]"
+  set pass_report $reports/eco_${stage}_antenna_${pass}_drc.rpt
+  detailed_route {*}$route_arguments -droute_end_iter 20 -output_drc $pass_report
+  set violations [route_violations $pass_report]
+  puts "ECO $stage antenna pass $pass: $violations routing violations, [elapsed]"
+  finish_layout
+  if {$violations > 0} {
+    set kept failed
+    break
+  }
+  set kept antenna
 }
-check_antennas -report_file $reports/eco_${stage}_antennas.log
+if {$kept eq "antenna"} {
+  check_antennas -report_file $reports/eco_${stage}_antennas.log
+}
+if {$kept eq "failed"} {
+  puts "ECO $stage: the antenna pass left routing violations; the routed round is kept"
+  file copy -force $routed $output
+  file copy -force [file rootname $routed].sdc [file rootname $output].sdc
+} else {
+  write_db $output
+  write_sdc -no_timestamp [file rootname $output].sdc
+}
+puts "ECO $stage written ($kept): [elapsed]"
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $output
-write_sdc -no_timestamp [file rootname $output].sdc
-puts "ECO $stage written: [elapsed]"
-
-# Measurement of the result
-extract_corners $spef_prefix
-read_corners $spef_prefix
-report_figures $stage
-puts "ECO $stage done: [elapsed]"
+# The result is measured in a session of its own (ECO_OUTPUT empty), which reads whichever database was kept.
+exit

@@ -72,9 +72,8 @@ ci-flow: flow-ci
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
-# whole sign-off from a clean checkout: the die to GDS, the ECO stage and its GDS, the sign-off command, then our own
-# checks on its output
-signoff: eco-gds
+# whole sign-off from a clean checkout: the die to GDS, the sign-off command, then our own checks on its output
+signoff: gds
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 

@@ -1,7 +1,9 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
-# The signed-off layout is this stage's: sign-off, the pictures, the netlist simulations and the hand-off views
-# read the ECO variant's results (LAYOUT_RESULTS).
+# Status: not a stage of 'make signoff'. Its one round on route-16 routed clean but read setup -4.007 ns once
+# extracted, against -1.837 ns before it (runs/run-17.rst), so sign-off reads the flow's own layout
+# (LAYOUT_RESULTS) and 'make eco-gds' runs this stage by hand; sign-off on its result takes
+# -D layout=build/eco/results/ihp-sg13g2/twrx_chip/eco.
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -18,7 +20,6 @@ ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
-LAYOUT_RESULTS = $(ECO_RESULTS)
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
 	$(content_stamp)

@@ -96,6 +96,8 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sha $(FLOW_STAMPS)/route.done
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FINAL_GDS = $(FLOW_RESULTS)/twrx_chip.gds
+# The layout that sign-off, the views and the pictures read
+LAYOUT_RESULTS = $(FLOW_RESULTS)
 
 # stream_gds: the seal ring for the die's side, stream-out with the seal ring merged, then density fill into
 # twrx_chip.gds. Arguments: the results folder, the ORFS command for its variant, the seal ring's folder.
@@ -150,11 +152,11 @@ place-report: place
 	  REPORT_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.rpt || exit 1; \
 	done
 
-# Hand-off views of the signed-off layout (the ECO stage's): GDS, LEF, Liberty for each corner, netlist, SPEF and
+# Hand-off views of the signed-off layout (LAYOUT_RESULTS): GDS, LEF, Liberty for each corner, netlist, SPEF and
 # the mode SDCs
 VIEWS_DIR = build/views
 .PHONY: views
-views: eco-gds
+views: gds
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  FLOW_RESULTS=$(LAYOUT_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \

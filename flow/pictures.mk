@@ -1,11 +1,11 @@
 # Pictures for the run records
 # PICTURE_ODB is the layout, IR_ODB the database of the drop (its outline only when the sign-off run's voltage
-# files exist), CONGESTION_ODB the globally routed database. The layout is the ECO stage's, the signed-off one.
+# files exist), CONGESTION_ODB the globally routed database.
 FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/twrx_chip/base
 PYTHON ?= python3
 PICTURES_BUILD = build/pictures
 PICTURES_DIR = runs/pictures
-PICTURE_ODB ?= build/eco/results/ihp-sg13g2/twrx_chip/eco/6_final.odb
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 IR_ODB ?= $(PICTURE_ODB)
 CONGESTION_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 SIGNOFF_IR ?= build/signoff/twrx_chip/ir

@@ -3,11 +3,11 @@ include = "signoff/twrx_chip.limits.toml"
 design = "design.json"
 patience = 6
 
-# The flow's build folder, the folder of the signed-off layout (the ECO stage's results) and its final stage; a run
-# on another build names them with -D.
+# The flow's build folder, the folder of the layout to sign off and its final stage; a run on another build or on
+# the ECO stage's results (build/eco/results/ihp-sg13g2/twrx_chip/eco) names them with -D.
 [vars]
 flow = "build/flow"
-layout = "build/eco/results/ihp-sg13g2/twrx_chip/eco"
+layout = "build/flow/results/ihp-sg13g2/twrx_chip/base"
 stage = "6_final"
 
 [files]

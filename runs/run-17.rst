@@ -1,0 +1,67 @@
+run-17: grid clear of the SRAM edges, corner-scaled estimates, SRAM clocks ahead, the ECO stage in the chain
+==========================================================================================================
+
+Two lines of work ran side by side: route-17, a full flow from synthesis at 4f3fcf7 (the grid, the flow's
+estimates and the SRAM clocks changed), and eco-16, the ECO stage on route-16's routed database, as a fallback
+for the sign-off run.
+
+What route-16 and signoff-16 showed, and the changes
+----------------------------------------------------
+
+- TopVia1 errors (signoff-16's back-end DRC part, 40 TV1.a and 34 TV1.b): a VDD stripe of TopMetal1 at
+  x = 1,696.72 um lay astride the left edge of two SRAMs (1,701.60 um). It took both the SRAM grid's Metal5 strap
+  via (via5_6_6000_2000) and the stacks of the core rails that end beside the SRAM (via5_6_2480_440), and the two
+  TopVia1 arrays overlapped offset. A probe ran pdngen on route-16's floorplan and compared every pair of via
+  arrays on each cut layer: 24 overlapping TopVia1 pairs at offset 10 um, none with the stripes at offset
+  0.68 um, where the nearest stripes lie 0.8 um inside an SRAM or 8.2 um outside it (flow/pdn.tcl, a399e63).
+- Estimates against extraction: route-16's extracted capacitance per routed micron (signoff-16's slow SPEF over
+  each net's routed length) was 0.196 to 0.203 fF/um in every length class, 1.13 to 1.17 times the platform's
+  0.173 fF/um; sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast one. The flow's
+  estimates now take the platform's wire values with capacitance scaled per corner so, and the kit's 20 ohm
+  per Via1 to Via4 cut (flow/parasitics.tcl, LAYER_PARASITICS_FILE; a399e63).
+- SRAM clocks (clock_report on signoff-16: the lane 2 code SRAM and the result SRAM clocked 0.20 and 0.21 ns
+  after their read-data registers): the tree step that holds back early leaves had held back six of the seven
+  SRAMs' own clock buffers (their *_clkbuf*_hold buffers in route-16's netlist), undoing their advance. SRAM
+  clock nets now take no part in it, and an SRAM still less than 0.35 ns ahead of its first read-data register
+  on the slow estimates moves up the tree, at most three buffers (flow/clock_advance.tcl, 4f3fcf7). The margin
+  covers the drift from placement estimates to extraction seen on route-16 (lane 2 code SRAM +0.15 ns on
+  cts-16's estimates, -0.20 ns routed; result SRAM +0.06 and -0.21 ns).
+- Clock slew (signoff-16: 469.65 ps at typical on 4 pins): the worst pin, ``u_core/u_engine/product_q[30]``,
+  hung straight on an upper-level tree net (``clknet_8_236__leaf_core_clk_regs``, 0.38 pF, 230 um from its
+  driver) beside three leaf buffers, and saw 0.547 ns at the slow corner. The ECO stage moves such a register
+  to the nearest leaf that the net feeds when its clock pin sees more than 0.16 ns at slow: on route-16 five
+  registers, all four of sign-off's among them (flow/eco.tcl).
+
+The ECO stage (flow/eco.tcl, flow/eco.mk)
+-----------------------------------------
+
+The round on route-16 (9f3ba6d) had routed clean in 19 minutes, then stopped in its antenna repair with
+GRT-0232 (routing congestion too high) after 39 nets had taken 91 diodes. With ``repair_antennas
+-allow_congestion`` the diodes' global route sent rerouted nets across SRAMs, and the bounded detailed route of
+the pass stuck at 181 violations (150 of 151 in the first report shorts with the SRAM grid's Metal5 straps over
+the history and code SRAMs), and again at 146 once global-route capacity over the SRAMs was taken off Metal4
+and Metal5. The stage now writes its routed round before any antenna pass, bounds each pass's detailed route to
+20 iterations, and drops a pass that leaves routing violations (the round then keeps its routed database and
+the antenna violations that check_antennas lists). Each round's result is measured in a session of its own.
+The stage is part of ``make signoff`` now: sign-off, the pictures, the netlist simulations and the views read
+the ECO variant's layout.
+
+cts-17
+------
+
+4f3fcf7, eight threads. Clock gates: 4,402 clones. Early leaves held back: 7 (cts-16: 24, six of them SRAM
+buffers). SRAMs, slow placement estimates, before and after the new step: the result SRAM moved up two more
+buffers (2.379 to 2.024 ns against its first read-data register at 2.491 ns), the history SRAMs, lane 0 and
+lane 1 one more, lane 2 none (2.071 against 2.473 ns). Test clocks: the ADC mux four buffers up, the ring mux
+three. Repair on the flow SDC began at -1.895 ns (1,053 endpoints) and met setup; hold stopped at -0.30 ns with
+64 hold buffers (RSZ-0064, within margin), the worst in the test-mode groups (ring registers' scan inputs from
+core registers, -0.29 ns), where cts-16 had placed 827 hold buffers.
+
+grt-17
+------
+
+No overflow after the extra iterations (9.16 m). Before repair the global-route estimates read setup -6.34 ns
+and hold -0.78 ns (grt-16: -2.56 and -0.39 ns). Repair: 475 buffers in 333 nets for slew, capacitance and
+fanout; setup repair to -0.297 ns (332 buffers, 595 upsized), hold repair stopped with 10 buffers (RSZ-0064);
+antenna repair in three rounds (448, 30 and 7 diodes) to no violation; after it setup -1.78 ns (TNS -6.78 ns)
+and hold -0.47 ns on global-route estimates.

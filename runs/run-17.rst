@@ -65,3 +65,73 @@ and hold -0.78 ns (grt-16: -2.56 and -0.39 ns). Repair: 475 buffers in 333 nets 
 fanout; setup repair to -0.297 ns (332 buffers, 595 upsized), hold repair stopped with 10 buffers (RSZ-0064);
 antenna repair in three rounds (448, 30 and 7 diodes) to no violation; after it setup -1.78 ns (TNS -6.78 ns)
 and hold -0.47 ns on global-route estimates.
+
+route-17
+--------
+
+Detailed routing at 14 threads: 54,754 violations after the first iteration, none after the fifteenth, 48
+minutes (the machine was shared with the ECO trial); no antenna violation by the router's check. Final stage
+and GDS as in run-16 (``make gds``).
+
+eco-16: the ECO stage on route-16
+---------------------------------
+
+One round (flow/eco.tcl of bdc6465, eight threads) on route-16's extracted
+parasitics (round 0: setup -1.837 ns, hold -0.212 ns at slow, -0.232 ns at fast, recovery -0.179 ns, 24 slew
+and 85 load pins, exactly sign-off's figures):
+
+- five stray clock sinks moved to leaves; repair_design, then setup repair to +0.098 ns and hold repair to
+  +0.084 ns (slow) and +0.080 ns (fast) on its estimates; 961 new or changed cells, 2,095 nets rerouted;
+- detailed routing clean in 19 minutes; the antenna pass (46 nets, 97 diodes) left 346 routing violations
+  after its 20 iterations and was dropped, so the round kept its routed database with 46 antenna violations;
+- measured in a session of its own: setup -4.007 ns, hold -0.243 ns (slow) and -0.326 ns (fast), recovery
+  -0.321 ns, 88 slew and 59 load pins.
+
+The estimates were far from the extraction: on the worst path (``u_core/u_engine/running_sum_q[34]`` to
+``sum_q[37]``) the rerouted nets carried 0.47, 0.50 and 0.39 pF on size-1 and size-2 drivers
+(``fanout17597/X`` 3.14 ns of slew), so those rerouted nets were far longer than their Steiner estimates. The
+likely cause is the round's global route, which allowed congestion and, with the SRAMs' capacity taken off,
+could only detour around the macro rows; the nets' routes were not traced one by one.
+The ECO stage is therefore not part of ``make signoff``: sign-off reads the flow's own layout (98027e8). What it
+needs next: the global route of the changed nets without forced congestion (more capacity freed in the round,
+or nets limited to their old guides), and estimates from that global route (``estimate_parasitics
+-global_routing``) rather than from Steiner trees, before any repair is believed.
+
+signoff-17: the whole sign-off run on route-17
+----------------------------------------------
+
+``signoff run signoff/twrx_chip.toml -j 10 --record -D layout=build/flow/results/ihp-sg13g2/twrx_chip/base``,
+started 02:57 on route-17's GDS and database (flow of 4f3fcf7, configuration of 98027e8 and earlier), in func,
+shift and bist at every corner.
+
+- Pass: lock, design, size, bench (17 of 17), structure, placement, antenna, crossings, grid, coverage, equiv,
+  rtl, parasitics, macros, corners, exceptions, sdc, constrained, power (137.8 mW, the instance table's sum on
+  the virus window; route-16: 137 mW), mutants, ir (VDD 8.08 mV, 0.67%; VSS 5.85 mV, 0.49%), gatesim (24 of
+  24, BIST on all seven SRAMs), lvs (26 of 26).
+- Open, each under its pending row: slack (setup -2.174 ns in func and bist at slow, 583 endpoints, TNS
+  -138.2 ns; hold -0.092 ns at fast, 16 endpoints, and -0.070 ns at slow; recovery -0.224 ns, 27 endpoints;
+  shift setup +0.925 ns), electrical (14 slew pins, worst 3.97 ns against 2.507; 33 load pins at slow, worst
+  408 fF), clocks (clock slew 511.28 ps at typical on 5 pins), routing top_layer (the limit that misstates the
+  requirement).
+
+Against signoff-16 the setup misses fell from 2,124 endpoints and TNS -1,227 ns to 583 and -138 ns, though the
+worst path is 0.34 ns worse; hold from -0.212 to -0.092 ns; slew pins from 24 to 14 and load pins from 84 to
+33. The worst setup path (runs/signoff-17-paths.txt) runs from ``u_core/u_result/record_busy`` through a
+size-1 ``a221oi`` that drives 204 fF with 3.97 ns of slew, then six wire buffers, to ``sram_data_q[34]``: one
+weak gate that the flow's repair left on a long wire. The recovery misses come from the core reset's tree, a chain of nine fanout
+buffers from the reset synchronizer, most of them size 1, up to 1.28 ns a stage.
+
+Own checks on signoff-17's outputs:
+
+- clock_report: insertion met (at most 3.076 ns at slow); skew missed, 1.207 ns at slow, 0.883 typical, 0.687
+  fast; every SRAM clocked ahead of its first read-data register, by 0.383 (lane 2 code SRAM) to 0.619 ns at
+  slow, 0.287 to 0.386 typical, 0.210 to 0.256 fast. The bad case (two delay cells before a code SRAM's clock)
+  fails as it must.
+- current density at 1.25 times the power: passes, Metal1 at most 51.1% of 70% of the limit, every other layer
+  under 18%; its bad case fails.
+- derated timing: clock cells drop up to 17.41 mV; setup -2.176 ns at slow in func and bist, hold -0.066 ns
+  (slow) and -0.094 ns (fast) in every mode, so it fails with the timing; its bad case fails.
+- xprop (func and bist) and the scan shift (4 x 3,634 flops, 14,536 in all) pass on route-17's final netlist;
+  both bad cases fail.
+
+CI: ``.ci/run`` on a clean clone of 98027e8 with an empty HOME passed in 1,026 s.

@@ -30,3 +30,8 @@ cts-16,2026-12-22,775ef88,cts,0.00,0.00,0.05,,,4545083,,,clock gate clones of fo
 grt-16,2026-12-22,1800bc2,global_route,-0.40,-16.2,-0.25,0,,4545083,,,pin access deferred; repair in the project's hook (setup +0.019 and hold +0.006 ns before antennas); antenna repair 426 violations to none with 318 jumpers and 458 diodes then read setup -0.40 ns and hold -0.25 ns (fast) on global-route estimates; 9.15 m
 route-16,2026-12-22,1800bc2,detail_route,,,,0,0,4545083,,,14 threads; no violations after the fifth iteration (59 min with four antenna rounds); no antenna violations by the router's check; final netlist names made unique by a85389a
 signoff-16,2026-12-22,a85389a,signoff,-1.837,-1227,-0.212,0,,4545083,,,whole sign-off run on route-16: setup -1.837 ns (func and bist at slow; register ring read multiplexer) and hold -0.212 ns (result SRAM A_DIN at slow); recovery -0.179 ns; lvs and gatesim pass; antenna and ir pass (VDD 8.26 mV); clock slew 469.65 ps on 4 pins; skew 1.024 ns and insertion 2.986 ns at slow (clock_report.tcl)
+cts-17,2026-12-23,4f3fcf7,cts,0.00,0.0,-0.30,,,4545083,,,grid stripes clear of SRAM edges; corner-scaled estimates with the kit's cut resistance; SRAM buffers never held back and moved up to 0.35 ns ahead on estimates (result SRAM two more buffers); 7 early leaves held back; hold stopped at -0.30 ns (test-mode scan paths) with 64 hold buffers
+grt-17,2026-12-23,4f3fcf7,global_route,-1.78,-6.8,-0.47,0,,4545083,,,no overflow (9.16 m); before repair -6.34 ns and -0.78 ns on the new estimates; setup repaired to -0.297 ns; hold repair stopped with 10 buffers; antenna repair 448+30+7 diodes to none, after which -1.78 ns and -0.47 ns
+route-17,2026-12-23,4f3fcf7,detail_route,,,,0,0,4545083,,,14 threads; no violations after the fifteenth iteration (48 min); no antenna violations by the router's check
+eco-16,2026-12-23,bdc6465,eco,-4.007,-1860,-0.326,,0,4545083,,,one ECO round on route-16: estimates +0.005 and +0.080 ns; routed clean; antenna pass dropped (346 violations); extracted setup -4.007 ns (from -1.837) on rerouted nets of 0.4 to 0.5 pF; not used
+signoff-17,2026-12-23,98027e8,signoff,-2.174,-138.2,-0.092,0,,4545083,,,whole sign-off run on route-17: setup -2.174 ns (583 endpoints) and hold -0.092 ns (fast); recovery -0.224 ns; 14 slew and 33 load pins; clock slew 511 ps on 5 pins; lvs gatesim antenna ir power pass; skew 1.207 ns and insertion 3.076 ns at slow; all SRAMs 0.38 ns or more ahead of their read-data registers

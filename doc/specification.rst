@@ -227,16 +227,16 @@ The SRAMs are 784.48 um wide and have all their pins on one long edge, so they s
 Power grid
 ~~~~~~~~~~
 
-The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. One grid covers the whole core, the keep-out included, so that the process monitor can connect later: TopMetal1 stripes of 6 um at a 30 um pitch, so that no Metal1 rail carries its cells' current more than 15 um to a via stack, and TopMetal2 stripes of 10 um at a 60 um pitch, which spread the pads' current from the ring into the core. The Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The plan asked for extra Metal5 straps over the lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the dense TopMetal1 stripes leave the signal layers whole. An earlier grid gave the lanes' bands regions of their own with denser stripes; they joined the rest of the grid through too little metal, and the drop stepped at their edges (the run records).
+The core ring is on TopMetal1 and TopMetal2, 10 um wide, and is fed only from the twelve core supply pads. One grid covers the whole core, the keep-out included, so that the process monitor can connect later: TopMetal1 stripes of 6 um at a 30 um pitch, so that no Metal1 rail carries its cells' current more than 15 um to a via stack, placed so that none lies astride an SRAM edge that has rows beside it (a stripe there takes both the SRAM grid's strap vias and the rails' via stacks, whose TopVia1 arrays then overlap and break the TopVia1 rules), and TopMetal2 stripes of 10 um at a 60 um pitch, which spread the pads' current from the ring into the core. The Metal1 rails of the rows join TopMetal1 by via stacks. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, so a macro grid crosses them with 2 um Metal5 straps at a 15 um pitch, tied up to TopMetal1. The plan asked for extra Metal5 straps over the lanes' bands, where the mixers and accumulators switch hardest beside the code SRAMs; Metal5 runs in the same direction as the Metal1 rails, so straps on it could feed the rails only through long rows of stacked vias that would block Metal2 to Metal4, and the dense TopMetal1 stripes leave the signal layers whole. An earlier grid gave the lanes' bands regions of their own with denser stripes; they joined the rest of the grid through too little metal, and the drop stepped at their edges (the run records).
 
 Clock tree
 ~~~~~~~~~~
 
 The clk pad sits in the middle of the south side, and every register of the core domain, the clock gates, the two clock muxes and the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins hang on one tree from it.
 
-Ahead of the tree, every clock gate with more than eight registers is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most eight within 80 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones, and the gated registers see the clock that much later than the free ones. The clones' enables are buffered, and the tree is then built on the root nets alone (``flow/cts_prepare.tcl``).
+Ahead of the tree, every clock gate with more than eight registers is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most four within 60 um of half perimeter (eight-register clones of the size-1 gate broke the clock slew limit at the typical corner), and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones, and the gated registers see the clock that much later than the free ones. The clones' enables are buffered, and the tree is then built on the root nets alone (``flow/cts_prepare.tcl``).
 
-The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, each SRAM clock pin moves from its leaf buffer's output to that buffer's input (``flow/clock_advance.tcl``), so that the SRAMs see the clock a buffer ahead of the registers that take their read data, as the SRAM read timing needs.
+The flow's tree builder builds it from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, buffers of drive 4, 8 and 16 with a drive-16 root, and a trunk buffer at least every 400 um, since a trunk buffer's delay is large beside its wire's. The builder puts the SRAM clock pins and the clock gates on a macro branch and the free registers on a register branch. After the tree, both clock pins of each SRAM move two buffers up the tree and take a buffer of their own placed at the pins (``flow/clock_advance.tcl``), so that the SRAM sees a sharp clock edge ahead of the registers that take its read data, as the SRAM read timing needs. The step that holds back early register leaves leaves the SRAMs' nets alone, and an SRAM still less than 0.35 ns ahead of its first read-data register on the slow placement estimates moves up further, three buffers at most; the margin covers the drift from those estimates to extraction (run-17: every SRAM 0.38 ns or more ahead once routed).
 
 Behind the ADC and ring clock muxes the builder grows a tree for each domain. Their branches are shorter than the distance between buffers, so the builder hangs every cluster buffer on the root (32 of them). After the tree, every clock net over fanout 8 whose loads are all buffers is split by place into eights, each under a buffer of its own, which adds one buffer to every path below it and keeps the branch balanced.
 

@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is the routed die of run route-16 (flow of 1800bc2, final stage of a85389a), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-16 and the sign-off drop check's IR map of route-12.
+The picture is the routed die of run route-17 (flow of 4f3fcf7), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the sign-off drop check's IR map of signoff-17.
 
-**Status: not signed off.** The whole `signoff` run has been made on route-16, the first routed, filled and sealed GDS of the frozen RTL, in func, shift and bist at every corner (signoff-16, runs/run-16.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass there; setup (-1.837 ns at slow), hold (-0.212 ns), recovery, slew and capacitance limits, clock slew on four pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. Of the kit's DRC decks, the back-end part found 74 TopVia1 errors where two via arrays of the grid overlap beside two SRAMs, the density deck and seven parts found nothing, and two parts had not finished when the run was stopped, so signoff-16 has no verdict line (runs/run-16.rst). The RTL is frozen at 864a420. The next step is repair on the extracted parasitics of the routed die: the ECO stage (flow/eco.tcl, `make eco`) measures route-16 exactly as sign-off does, and without buffer removal its repair reached setup +0.008 ns and hold +0.080 ns on its own estimates; that round had not finished its detailed routing when the session ended, so `make signoff` does not use the stage yet.
+**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. The kit's DRC decks were still running at this writing (their extra part of 179 rules has taken over three hours on this die); the TopVia1 errors of route-16 came from grid via arrays that overlapped beside two SRAMs, and the grid's stripes now keep clear of the SRAM edges. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics, but its one round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), so `make signoff` signs off the flow's own layout and the stage stays outside the chain until its global route and estimates are mended.
 
 ## Targets and results
 
@@ -20,26 +20,26 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults` included | signoff bench on da1557c |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | signoff mutants on da1557c |
 | coverage | 90% of lines and branches | passes | signoff coverage on da1557c |
-| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-16 gatesim |
-| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) on route-16 | signoff-16 |
+| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-17 gatesim |
+| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) on route-17 | signoff-17 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
-| setup and hold, routed, every mode and corner | met | missed: setup -1.837 ns (func and bist, slow, 2,124 endpoints), hold -0.212 ns (result SRAM data input, slow; -0.185 ns fast), recovery -0.179 ns; shift setup met (+0.661 ns); signoff-12 had setup -3.61 ns and shift hold -1.62 ns | signoff-16 (a85389a) |
-| electrical rules | slew, capacitance, fanout | missed: 24 pins over the slew limit at slow (3.098 ns worst), 84 pins over 300 fF; fanout met (signoff-12: 606 slew pins, 17 clock drivers over 8) | signoff-16 |
-| global routing | no overflow | none; 9.15 m of wire (grt-16), after the router's pin access was deferred and repair moved into the project's hook | grt-16 (1800bc2); grt-15 stopped with DRT-9419 (runs/run-15.rst) |
-| detailed routing, DRC of the router | clean | no violations and no antenna violations by the router's check, in 59 minutes at 14 threads; sign-off's antenna check passes | route-16, signoff-16 |
-| LVS | clean | passes, 26 of 26 items | signoff-16 lvs |
-| DRC of the kit's decks | clean | missed on route-16: the back-end part found 40 TopVia1 width and 34 TopVia1 space errors where two via arrays of the grid overlap beside two SRAMs (x = 1,697 um); the density deck and seven parts found nothing; two parts had not finished when the run was stopped; Pad.fR markers come from the kit's I/O cell and bond pad | signoff-16 drc (partial) |
-| signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-12; signoff/pending |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.024 ns at slow, 0.758 typical, 0.598 fast on extracted parasitics; insertion met: at most 2.986 ns (route-12: 1.70 and 3.97 ns) | signoff-16 with clock_report.tcl |
-| SRAM clocks before their read-data registers | every SRAM | missed by the lane 2 code SRAM and the result SRAM: clocked 0.20 and 0.21 ns after their read-data registers at slow (met on placement parasitics, cts-16) | signoff-16 with clock_report.tcl |
-| power | on the power-virus window | 137 mW (the sum of the power check's instance table; route-12: 101 mW) | signoff-16 power |
-| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 8.26 mV (0.69%), VSS 6.63 mV (0.55%) | signoff-16 ir |
-| DC current density | under 70% of the limit at 1.25 x | met: at most 43.1% of 70% of the limit (Metal1), every other layer under 27% | current_density.py on signoff-16 |
-| derated timing | met with each clock cell derated by its own drop | missed, following the timing misses (setup -1.837 ns, hold -0.215 ns at slow); clock cells drop up to 18.6 mV | derated_timing.tcl on signoff-16 |
-| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on route-16 |
-| scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on route-16 |
-| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-16 |
-| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-16 |
+| setup and hold, routed, every mode and corner | met | missed: setup -2.174 ns (func and bist, slow, 583 endpoints, TNS -138 ns), hold -0.092 ns (fast, 16 endpoints; -0.070 ns slow), recovery -0.224 ns; shift setup met (+0.925 ns); signoff-16 had setup -1.837 ns on 2,124 endpoints and hold -0.212 ns | signoff-17 (98027e8, flow of 4f3fcf7) |
+| electrical rules | slew, capacitance, fanout | missed: 14 pins over the slew limit at slow (3.97 ns worst), 33 pins over 300 fF; fanout met (signoff-16: 24 and 84) | signoff-17 |
+| global routing | no overflow | none; 9.16 m of wire | grt-17 (4f3fcf7) |
+| detailed routing, DRC of the router | clean | no violations and no antenna violations by the router's check, in 48 minutes at 14 threads; sign-off's antenna check passes | route-17, signoff-17 |
+| LVS | clean | passes, 26 of 26 items | signoff-17 lvs |
+| DRC of the kit's decks | clean | route-16: the back-end part found 74 TopVia1 errors where two grid via arrays overlapped beside two SRAMs, now cleared from the grid (no overlapping via arrays on any cut layer in a probe of the new grid); route-17's decks were still running at this writing; Pad.fR markers come from the kit's I/O cell and bond pad | signoff-16 drc; signoff-17 drc running |
+| signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-17; signoff/pending |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.207 ns at slow, 0.883 typical, 0.687 fast on extracted parasitics (route-16: 1.024 ns); insertion met: at most 3.076 ns | signoff-17 with clock_report.tcl |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead, by 0.383 ns at the least at slow (route-16 had two SRAMs 0.20 and 0.21 ns late) | signoff-17 with clock_report.tcl |
+| power | on the power-virus window | 137.8 mW (the sum of the power check's instance table) | signoff-17 power |
+| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 8.08 mV (0.67%), VSS 5.85 mV (0.49%) | signoff-17 ir |
+| DC current density | under 70% of the limit at 1.25 x | met: at most 51.1% of 70% of the limit (Metal1), every other layer under 18% | current_density.py on signoff-17 |
+| derated timing | met with each clock cell derated by its own drop | missed, following the timing misses (setup -2.176 ns, hold -0.066 ns at slow and -0.094 ns at fast); clock cells drop up to 17.41 mV | derated_timing.tcl on signoff-17 |
+| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on route-17 |
+| scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on route-17 |
+| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-17 |
+| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-17 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 
@@ -55,7 +55,7 @@ CI runs `.ci/run`, which runs
 
 That is, side by side: the model's self-checks, our SRAM models against the kit's (`make sram-models`, with its bad case) and `signoff run signoff/twrx_chip.toml --only lock,design,bench,coverage,mutants`; and the flow through global placement with its constraint, supply and macro checks in every mode, `signoff run --early` on the placed database, and the floorplan check (`tests/check_floorplan.tcl`) on the placed database and on a database broken on purpose, where it must fail.
 
-Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/`), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check and the scan shift, each with its bad case), `make pictures` (layout, IR map and congestion map for runs/), and `scripts/path_excerpts.py` (the worst setup and hold path of each mode from a sign-off run's reports, for runs/).
+Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make eco-gds` (the ECO stage on the routed die and its GDS; not part of `make signoff`, see the status), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/`), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check and the scan shift, each with its bad case), `make pictures` (layout, IR map and congestion map for runs/), and `scripts/path_excerpts.py` (the worst setup and hold path of each mode from a sign-off run's reports, for runs/).
 
 ## Layout of the repository
 

@@ -89,13 +89,18 @@ and 85 load pins, exactly sign-off's figures):
 
 The estimates were far from the extraction: on the worst path (``u_core/u_engine/running_sum_q[34]`` to
 ``sum_q[37]``) the rerouted nets carried 0.47, 0.50 and 0.39 pF on size-1 and size-2 drivers
-(``fanout17597/X`` 3.14 ns of slew), so those rerouted nets were far longer than their Steiner estimates. The
-likely cause is the round's global route, which allowed congestion and, with the SRAMs' capacity taken off,
-could only detour around the macro rows; the nets' routes were not traced one by one.
-The ECO stage is therefore not part of ``make signoff``: sign-off reads the flow's own layout (98027e8). What it
-needs next: the global route of the changed nets without forced congestion (more capacity freed in the round,
-or nets limited to their old guides), and estimates from that global route (``estimate_parasitics
--global_routing``) rather than from Steiner trees, before any repair is believed.
+(``fanout17597/X`` 3.14 ns of slew), so those rerouted nets were far longer than their Steiner estimates. A
+probe on the round's database measured three of them: the new ``fanout17597`` net (9 pins) spans 657 um of half
+perimeter and is routed over 2,283 um; ``u_core/u_engine/_04306_`` 390 and 1,809 um; ``_04490_`` 260 and 882
+um, so 3.4 to 4.6 times their spans. The round's global route allowed congestion on a map where every kept
+wire is a blockage and, with the SRAMs' capacity taken off, the changed nets detoured; repair had sized their
+drivers for Steiner trees.
+
+The ECO stage is therefore not part of ``make signoff``: sign-off reads the flow's own layout (98027e8). What
+it needs next: a global route of the changed nets without forced congestion (the layer adjustments of 0.3 taken
+off in the round, the SRAM capacity left alone), a check of each changed net's routed length against its span
+before detailed routing, and repair judged on that global route (``estimate_parasitics -global_routing``)
+rather than on Steiner trees.
 
 signoff-17: the whole sign-off run on route-17
 ----------------------------------------------

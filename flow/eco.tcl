@@ -361,19 +361,12 @@ proc repair_timing_placed {args} {
 remove_fillers
 set before [snapshot]
 source $::env(FASTROUTE_TCL)
-# No new route crosses an SRAM. The SRAMs block Metal1 to Metal4, and their grid's Metal5 straps leave Metal5
-# no way across, yet with -allow_congestion the global router sent rerouted nets over them when the gcells
-# around were full: on route-16 the round's antenna pass left 151 Metal5 shorts with those straps that the
-# detailed router could not clear in 60 iterations.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set area [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($edge) / $dbu} }]
-  foreach layer {Metal4 Metal5} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
+# Capacity for the changed nets
+# The kept wires take their tracks from the global router's map, and on top of them the flow's layer
+# adjustments of 0.3 left the changed nets so little room that, with congestion allowed, they detoured: on
+# route-16 rerouted nets ran 3.4 to 4.6 times their spans (runs/run-17.rst). The round's global route has the
+# layers' whole capacity; the detailed router holds the real spacing.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
 
 # Clock fanout

@@ -140,3 +140,28 @@ Own checks on signoff-17's outputs:
   both bad cases fail.
 
 CI: ``.ci/run`` on a clean clone of 98027e8 with an empty HOME passed in 1,026 s.
+
+DRC on route-16, alone
+----------------------
+
+``signoff run --only drc`` on route-16's GDS (its own output folder), started 00:26, ended after 13,115 s
+(3 h 38 min; the extra part of 179 rules alone ran 3 h 31 min on one thread): the back-end part's TV1.a (20
+items) and TV1.b (34) and nothing else. The two extra parts that signoff-16 had left unfinished (179 rules,
+and LU.c) found nothing. 892 Pad.fR markers inside the pad cells are noted and not counted.
+
+On route-17 (signoff-17) the back-end part finds only those Pad.fR markers: the TopVia1 errors are gone.
+
+eco-17: the ECO stage on route-17, with the layers' whole capacity
+-------------------------------------------------------------------
+
+``make eco`` with flow/eco.tcl of 8840bf0 (the round's global route with layer adjustments of 0, the
+SRAMs' capacity left alone; eight threads). Round 0 measured route-17 as sign-off does (setup -2.174 ns, hold
+-0.070 ns slow, recovery -0.224 ns, 14 slew pins). The round moved four stray clock sinks to leaves
+(``u_core/u_engine/sum_q[37]``, sign-off's worst clock slew pin, among them), repaired setup from -2.646 to
++0.104 ns and hold to +0.104/+0.080 ns on its estimates with 309 new or changed cells, rerouted 682 nets (global
+route 2 minutes, detailed route clean in 15 minutes), and found 19 antenna nets; the antenna pass left 66
+routing violations after 20 iterations and was dropped, so the round kept its routed database with those 19
+antenna violations. Measured in its own session: setup -0.784 ns at slow (TNS -17.6 ns, from -139.9), hold met
+(+0.104 ns slow, +0.076 ns fast), recovery -0.557 ns (worse, from -0.224), 8 slew and 15 load pins (from 14 and
+35). So with room in the global route the estimates held far better than in eco-16; the antenna pass and the
+reset tree's recovery are what the next round must mend before the stage can join the chain.

@@ -1,9 +1,11 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
-# Status: not a stage of 'make signoff'. Its one round on route-16 routed clean but read setup -4.007 ns once
-# extracted, against -1.837 ns before it (runs/run-17.rst), so sign-off reads the flow's own layout
-# (LAYOUT_RESULTS) and 'make eco-gds' runs this stage by hand; sign-off on its result takes
-# -D layout=build/eco/results/ihp-sg13g2/twrx_chip/eco.
+# Status: not a stage of 'make signoff', which reads the flow's own layout (LAYOUT_RESULTS); 'make eco-gds' runs
+# this stage by hand, and sign-off on its result takes -D layout=build/eco/results/ihp-sg13g2/twrx_chip/eco.
+# With the flow's layer adjustments in its global route, its round on route-16 read setup -4.007 ns once
+# extracted (from -1.837 ns): the rerouted nets detoured. With the layers' whole capacity, its round on route-17
+# took setup from -2.174 to -0.784 ns and met hold in sign-off's own timing, but left 19 antenna nets (its
+# antenna pass was dropped for routing violations) and recovery at -0.557 ns (runs/run-17.rst).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.

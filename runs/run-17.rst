@@ -113,6 +113,7 @@ shift and bist at every corner.
   rtl, parasitics, macros, corners, exceptions, sdc, constrained, power (137.8 mW, the instance table's sum on
   the virus window; route-16: 137 mW), mutants, ir (VDD 8.08 mV, 0.67%; VSS 5.85 mV, 0.49%), gatesim (24 of
   24, BIST on all seven SRAMs), lvs (26 of 26).
+- DRC: back-end (only the kit's uncounted Pad.fR markers), front-end, wells, density and five of the six extra parts clean; the extra part of 179 rules was still running at this writing (it took 3 h 31 min on route-16, where it found nothing).
 - Open, each under its pending row: slack (setup -2.174 ns in func and bist at slow, 583 endpoints, TNS
   -138.2 ns; hold -0.092 ns at fast, 16 endpoints, and -0.070 ns at slow; recovery -0.224 ns, 27 endpoints;
   shift setup +0.925 ns), electrical (14 slew pins, worst 3.97 ns against 2.507; 33 load pins at slow, worst

@@ -168,9 +168,10 @@ antenna violations. Measured in its own session: setup -0.784 ns at slow (TNS -1
 reset tree's recovery are what the next round must mend before the stage can join the chain.
 
 Sign-off's own checks on eco-17 (``signoff run --only slack,electrical,clocks,antenna,lvs,equiv -D
-layout=build/eco/results/ihp-sg13g2/twrx_chip/eco``, its own output folder; a partial run, so no verdict):
+layout=build/eco/results/ihp-sg13g2/twrx_chip/eco``, its own output folder; a partial run, whose line reads SIGNOFF
+FAIL for the antenna item, the rest being open under pending rows):
 setup -0.784 ns in func and bist at slow on 44 endpoints (TNS -4.6 ns; ``u_core/u_engine/residual_q[33]`` to
 ``sum_q[37]``), hold met in every mode and corner, recovery -0.557 ns on 88 endpoints (the core reset tree),
-8 slew and 14 load pins at slow, clock slew 157.06 ps on one pin at typical (``product_q[29]``), equiv passes,
+8 slew and 14 load pins at slow, clock slew 157.06 ps on one pin at typical (``product_q[29]``), lvs (26 of 26) and equiv pass,
 antenna fails on 19 nets (worst ratio 305.7 against 200). The ECO session's own measurement had read the same
 setup, hold and recovery figures.

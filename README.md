@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is the routed die of run route-17 (flow of 4f3fcf7), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the sign-off drop check's IR map of signoff-17.
 
-**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. Of the kit's DRC decks, every part that has finished on route-17 finds nothing (route-16's 74 TopVia1 errors, from grid via arrays that overlapped beside two SRAMs, are gone now that the grid's stripes keep clear of the SRAM edges); the longest extra part (179 rules, 3 h 31 min on route-16, where it found nothing) was still running at this writing, so signoff-17's verdict line was not yet written. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics. Its round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), since its rerouted nets detoured; with the layers' whole capacity in its global route, its round on route-17 (eco-17) took setup to -0.784 ns on 44 endpoints and met hold in every mode under `signoff run --only` (slack, electrical, clocks, antenna, equiv), but left 19 nets over the antenna rule and recovery at -0.557 ns. So `make signoff` still signs off the flow's own layout, and the stage joins the chain once its antenna pass and the reset tree are mended (runs/run-17.rst).
+**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. Of the kit's DRC decks, every part that has finished on route-17 finds nothing (route-16's 74 TopVia1 errors, from grid via arrays that overlapped beside two SRAMs, are gone now that the grid's stripes keep clear of the SRAM edges); the longest extra part (179 rules, 3 h 31 min on route-16, where it found nothing) was still running at this writing, so signoff-17's verdict line was not yet written. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics. Its round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), since its rerouted nets detoured; with the layers' whole capacity in its global route, its round on route-17 (eco-17) took setup to -0.784 ns on 44 endpoints and met hold in every mode under `signoff run --only` (slack, electrical, clocks, antenna, lvs, equiv; LVS passes), but left 19 nets over the antenna rule and recovery at -0.557 ns. So `make signoff` still signs off the flow's own layout, and the stage joins the chain once its antenna pass and the reset tree are mended (runs/run-17.rst).
 
 ## Targets and results
 

@@ -113,7 +113,8 @@ shift and bist at every corner.
   rtl, parasitics, macros, corners, exceptions, sdc, constrained, power (137.8 mW, the instance table's sum on
   the virus window; route-16: 137 mW), mutants, ir (VDD 8.08 mV, 0.67%; VSS 5.85 mV, 0.49%), gatesim (24 of
   24, BIST on all seven SRAMs), lvs (26 of 26).
-- DRC: back-end (only the kit's uncounted Pad.fR markers), front-end, wells, density and five of the six extra parts clean; the extra part of 179 rules was still running at this writing (it took 3 h 31 min on route-16, where it found nothing).
+- DRC (12,960 s): every rule item passes, the extra parts included; the back-end part shows only the kit's uncounted Pad.fR markers. The check's fourth item failed: "nothing fails under the pending row twrx_chip:drc: remove the row". The run had read signoff/pending at its start, with route-16's drc row still in it; the row was removed (6e579ab) once the back-end part showed no TopVia1 error, while the run went on.
+- Last line: ``SIGNOFF FAIL twrx_chip (not signed off): 24 passed; failed: drc; open: routing, slack, clocks, electrical``. The run wrote its 17 figures to runs/signoff.csv (``--record``).
 - Open, each under its pending row: slack (setup -2.174 ns in func and bist at slow, 583 endpoints, TNS
   -138.2 ns; hold -0.092 ns at fast, 16 endpoints, and -0.070 ns at slow; recovery -0.224 ns, 27 endpoints;
   shift setup +0.925 ns), electrical (14 slew pins, worst 3.97 ns against 2.507; 33 load pins at slow, worst

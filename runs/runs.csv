@@ -34,5 +34,5 @@ cts-17,2026-12-23,4f3fcf7,cts,0.00,0.0,-0.30,,,4545083,,,grid stripes clear of S
 grt-17,2026-12-23,4f3fcf7,global_route,-1.78,-6.8,-0.47,0,,4545083,,,no overflow (9.16 m); before repair -6.34 ns and -0.78 ns on the new estimates; setup repaired to -0.297 ns; hold repair stopped with 10 buffers; antenna repair 448+30+7 diodes to none, after which -1.78 ns and -0.47 ns
 route-17,2026-12-23,4f3fcf7,detail_route,,,,0,0,4545083,,,14 threads; no violations after the fifteenth iteration (48 min); no antenna violations by the router's check
 eco-16,2026-12-23,bdc6465,eco,-4.007,-1860,-0.326,,0,4545083,,,one ECO round on route-16: estimates +0.005 and +0.080 ns; routed clean; antenna pass dropped (346 violations); extracted setup -4.007 ns (from -1.837) on rerouted nets of 0.4 to 0.5 pF; not used
-signoff-17,2026-12-23,98027e8,signoff,-2.174,-138.2,-0.092,0,,4545083,,,whole sign-off run on route-17: setup -2.174 ns (583 endpoints) and hold -0.092 ns (fast); recovery -0.224 ns; 14 slew and 33 load pins; clock slew 511 ps on 5 pins; lvs gatesim antenna ir power pass; skew 1.207 ns and insertion 3.076 ns at slow; all SRAMs 0.38 ns or more ahead of their read-data registers
+signoff-17,2026-12-23,98027e8,signoff,-2.174,-138.2,-0.092,0,0,4545083,,,whole sign-off run on route-17: setup -2.174 ns (583 endpoints) and hold -0.092 ns (fast); recovery -0.224 ns; 14 slew and 33 load pins; clock slew 511 ps on 5 pins; lvs gatesim antenna ir power pass; skew 1.207 ns and insertion 3.076 ns at slow; all SRAMs 0.38 ns or more ahead of their read-data registers; DRC rules all pass; verdict SIGNOFF FAIL on the stale drc pending row alone (removed during the run)
 eco-17,2026-12-23,8840bf0,eco,-0.784,-17.6,0.076,,0,4545083,,,one ECO round on route-17 with the layers' whole capacity in its global route: measured setup -0.784 ns (from -2.174) and hold met; recovery -0.557 ns (from -0.224); 8 slew and 15 load pins; 19 antenna nets left after a dropped antenna pass; not in the sign-off chain

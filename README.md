@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is the routed die of run route-17 (flow of 4f3fcf7), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the sign-off drop check's IR map of signoff-17.
 
-**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. Of the kit's DRC decks, every part that has finished on route-17 finds nothing (route-16's 74 TopVia1 errors, from grid via arrays that overlapped beside two SRAMs, are gone now that the grid's stripes keep clear of the SRAM edges); the longest extra part (179 rules, 3 h 31 min on route-16, where it found nothing) was still running at this writing, so signoff-17's verdict line was not yet written. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics. Its round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), since its rerouted nets detoured; with the layers' whole capacity in its global route, its round on route-17 (eco-17) took setup to -0.784 ns on 44 endpoints and met hold in every mode under `signoff run --only` (slack, electrical, clocks, antenna, lvs, equiv; LVS passes), but left 19 nets over the antenna rule and recovery at -0.557 ns. So `make signoff` still signs off the flow's own layout, and the stage joins the chain once its antenna pass and the reset tree are mended (runs/run-17.rst).
+**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. The kit's DRC decks find nothing on route-17, extra parts included (route-16's 74 TopVia1 errors, from grid via arrays that overlapped beside two SRAMs, are gone now that the grid's stripes keep clear of the SRAM edges). signoff-17's last line reads `SIGNOFF FAIL ... failed: drc; open: routing, slack, clocks, electrical`: the drc item that failed is the run's check of the pending list, since the run had read the list with route-16's drc row still in it ("nothing fails under the pending row twrx_chip:drc: remove the row"); that row was removed while the run went on, and every other failing item is open under its pending row. The run took 3 h 36 min, most of it the DRC's extra part of 179 rules on one thread. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics. Its round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), since its rerouted nets detoured; with the layers' whole capacity in its global route, its round on route-17 (eco-17) took setup to -0.784 ns on 44 endpoints and met hold in every mode under `signoff run --only` (slack, electrical, clocks, antenna, lvs, equiv; LVS passes), but left 19 nets over the antenna rule and recovery at -0.557 ns. So `make signoff` still signs off the flow's own layout, and the stage joins the chain once its antenna pass and the reset tree are mended (runs/run-17.rst).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | global routing | no overflow | none; 9.16 m of wire | grt-17 (4f3fcf7) |
 | detailed routing, DRC of the router | clean | no violations and no antenna violations by the router's check, in 48 minutes at 14 threads; sign-off's antenna check passes | route-17, signoff-17 |
 | LVS | clean | passes, 26 of 26 items | signoff-17 lvs |
-| DRC of the kit's decks | clean | route-17: the back-end, front-end, wells and density parts and five of the six extra parts find nothing (the grid's overlapping TopVia1 arrays of route-16, 74 errors, are gone); the longest extra part (179 rules) was still running at this writing, and found nothing on route-16 (a DRC-only run of 3 h 38 min); Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-17 drc (running); DRC-only run on route-16 |
+| DRC of the kit's decks | clean | met on route-17: every rule item of the main, density and extra decks passes (route-16's 74 TopVia1 errors are gone); the check's pending-list item failed on a stale row, since removed; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-17 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-17; signoff/pending |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.207 ns at slow, 0.883 typical, 0.687 fast on extracted parasitics (route-16: 1.024 ns); insertion met: at most 3.076 ns | signoff-17 with clock_report.tcl |
 | SRAM clocks before their read-data registers | every SRAM | met: all seven ahead, by 0.383 ns at the least at slow (route-16 had two SRAMs 0.20 and 0.21 ns late) | signoff-17 with clock_report.tcl |
@@ -69,4 +69,4 @@ Other targets: `make bench` (the testbench under sign-off), `make vectors` (rege
 | `flow/` | ORFS configuration and our Tcl: floorplan, pads, macros, power grid, scan, routing settings |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, verification, design review |
-| `runs/` | the run table, a record of each run that decided something, and pictures |
+| `runs/` | the run table, a record of each run that decided something, pictures, and signoff.csv (the last whole sign-off run's figures, written by `signoff run --record`) |

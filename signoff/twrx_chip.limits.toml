@@ -87,3 +87,8 @@ min = 40.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: core 2,131.92 um from 52% starting utilization, die 2,841.92 um square
+[[goal]]
+figure = "die_area_um2"
+max = 8076510

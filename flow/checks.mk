@@ -1,4 +1,4 @@
-# Checks of our own on the routed die: skew and insertion, current density, derated timing
+# Checks of our own on the routed die: skew and insertion, current density, derated timing, signal layers
 # They read the sign-off run's database, parasitics and drop files, so they follow `make signoff`.
 
 SIGNOFF_OUT ?= build/signoff/twrx_chip
@@ -6,7 +6,7 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 4
 CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: clock-report clock-report-bad current-density current-density-bad supply-slopes derated-timing \
-  derated-timing-bad own-checks
+  derated-timing-bad signal-layers signal-layers-bad own-checks
 
 # Skew, insertion and SRAM clock order at each corner, on sign-off's extracted parasitics
 CLOCK_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
@@ -64,7 +64,39 @@ derated-timing-bad:
 	  > build/derate/derated_timing_bad.rpt 2>&1
 	grep -q "clock cells drop more than" build/derate/derated_timing_bad.rpt
 
+# Pad list for the hand-off, from the routed die, held to the specification's pad table
+PAD_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+PAD_BUILD ?= build/pads
+.PHONY: pad-list pad-list-bad
+pad-list:
+	mkdir -p $(PAD_BUILD)
+	PAD_ODB=$(PAD_ODB) PAD_LIST=doc/pad_list.csv $(CHECK_OPENROAD) scripts/pad_list.tcl > $(PAD_BUILD)/pad_list.log 2>&1; \
+	  status=$$?; cat $(PAD_BUILD)/pad_list.log; exit $$status
+
+# It must fail when scan_out[3] and the IOVDD pad above it trade places.
+pad-list-bad:
+	mkdir -p $(PAD_BUILD)
+	! PAD_ODB=$(PAD_ODB) PAD_LIST=$(PAD_BUILD)/pad_list_bad.csv PAD_CASE=tests/cases/pads_swapped.tcl \
+	  $(CHECK_OPENROAD) scripts/pad_list.tcl > $(PAD_BUILD)/pad_list_bad.log 2>&1
+	cat $(PAD_BUILD)/pad_list_bad.log
+	grep -q "FAIL: east pad 12 (south to north): layout has 'IOVDD'" $(PAD_BUILD)/pad_list_bad.log
+
+# Signal and clock wires and vias no higher than Metal5
+# It stands in for sign-off's top_layer item, which counts the bond pads' ports on TopMetal2.
+LAYERS_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
+signal-layers:
+	mkdir -p build/layers
+	LAYERS_ODB=$(LAYERS_ODB) $(CHECK_OPENROAD) scripts/signal_layers.tcl > build/layers/signal_layers.log 2>&1; \
+	  status=$$?; cat build/layers/signal_layers.log; exit $$status
+
+# It must fail on one TopMetal1 segment added to an engine net.
+signal-layers-bad:
+	mkdir -p build/layers
+	! LAYERS_ODB=$(LAYERS_ODB) LAYERS_CASE=tests/cases/signal_on_topmetal.tcl $(CHECK_OPENROAD) \
+	  scripts/signal_layers.tcl > build/layers/signal_layers_bad.log 2>&1
+	grep "FAIL: 1 shape above Metal5 on 1 net: u_core/u_engine/history_write_q$$" build/layers/signal_layers_bad.log
+
 # Every own check and its bad case; a failing check does not stop the others.
 own-checks:
 	$(MAKE) -k clock-report clock-report-bad current-density current-density-bad derated-timing derated-timing-bad \
-	  xprop xprop-bad scan-sim scan-sim-bad
+	  xprop xprop-bad scan-sim scan-sim-bad pad-list pad-list-bad signal-layers signal-layers-bad

@@ -63,11 +63,11 @@
       "+test=track",
       "+test=virus",
       "+test=bist",
-      "+test=resets",
+      "+test=resets,history_reset",
       "+test=ring",
       "+test=slips",
       "+test=contention",
-      "+test=codes",
+      "+test=codes,idle_slots",
       "+test=overflow",
       "+test=timetag",
       "+test=scan",

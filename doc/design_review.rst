@@ -39,7 +39,7 @@ First review
      - Slip check wrong for the first 128 epochs. After BIST (all words 0) a station with a steady residual of 40 cycles and a threshold of 2 is flagged at epochs 1 to 121. On re-enable the old track's residuals bias the mean.
      - medium
      - A fill count per station, cleared by reset, enable and BIST. No subtraction and no slip test until it reaches 128, and records are marked as filling.
-     - ``slips``: enable, disable and re-enable with different residuals, against the model; ``bist`` followed by tracking
+     - ``slips``: enable, disable and re-enable with different residuals, against the model; ``bist`` followed by tracking; ``history_reset``: a core soft reset in mid-track after 135 epochs, with the history full
    * - R6
      - Code words taken by the wrong context. Contexts 0 and 1 enabled at the same code phase request reads in consecutive cycles. Context 0's word sits in the shared read register one cycle before its phase and is overwritten by context 1's.
      - high
@@ -94,7 +94,7 @@ Second review
      - An idle slot can lose a code word or an NCO word. The word reaches the read register in context 1's phase of a slot that is idle, so context 1 is not clocked and context 2's read replaces the word.
      - high
      - An idle slot stops only sample-driven updates. Code-word capture and engine writes still take place in their phase, with the clock gate enabled for them.
-     - ``timetag`` with 3 ns of ``adc_clk`` wander, against the model's records; the bench does not count idle slots, so whether the wander made one is not shown
+     - ``idle_slots``: ``adc_clk`` held low for two extra periods after every sample, so that every code-word capture and every record write meets an idle slot (11 of 11 crossings, 29 of 29 records, counted from the clock edges), records against the model; ``timetag`` with 3 ns of wander
    * - S5
      - A core soft reset can corrupt code SRAM contents. Reset asserts asynchronously and can change the SRAM's address or enable near a clock edge while a lane reads.
      - medium

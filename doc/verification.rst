@@ -90,10 +90,20 @@ Every run starts its stations with ``START_ON_MARK`` 1 at sample 0, which is mar
      - 7
      - 6, closed loop
      - ``CODE_FREQ`` at its largest legal value, ``0x7FFF_FFFF``, with the received code half a chip ahead of the replica, so the engine's code word passes 2\ :sup:`31` and then stays near it on either side (five of the seven words have bit 31 set); written by ``tests/cases/gen_codewrap.py``, which also checks that a lane dropping bit 31 of the word would give other records
+   * - ``idle_slots``
+     - 2,064
+     - 29
+     - 3, 4 and 5 open loop, 7 closed loop
+     - the three contexts of lane 1 at equal code phase with different codes of 250 chips on period 256, so that they cross 11 code words together (the params file lists the crossing samples); station 7 on period 384 with a pause right after each of its dumps, and pauses right after the first and fourth crossings
+   * - ``history_reset``
+     - 17,920, 1 pass
+     - 140
+     - 2, closed loop
+     - 140 epochs on period 128, with pauses at epochs 60.5, 120.5 and 130.5; the generator also checks that a history kept across a core reset, its fill count or only its running sum, would change the records that the bench compares
 
 In a run marked with passes, the samples file is one period of a repeating input with a mark on its first line. A station enabled by the setup list starts at the next mark, so after any reset the bench can write the setup list again and expect the records to repeat the list from its beginning, with the same second counts.
 
-Two runs need the sample stream to stop. A pause stops ``adc_clk`` one edge after the rising edge that takes the I of a given sample (the die then holds that sample in its capture registers, and a station enabled in the pause with ``START_ON_MARK`` 0 starts with it), and the bench performs the next write list of the setup file before it goes on. Every pause falls in the middle of each running station's period, with no NCO word pending, so a pause changes no record. ``slips`` disables and enables its station in a pause, and ``track`` and ``slips`` place further pauses where the bench can drain the result buffer. The ring reads a record in eight frames of at least 68 ring cycles, about 54 us, while a station at the shortest period makes one every 3.2 us. Without the pauses, most records of a long run are dropped.
+Four runs need the sample stream to stop. A pause stops ``adc_clk`` one edge after the rising edge that takes the I of a given sample (the die then holds that sample in its capture registers, and a station enabled in the pause with ``START_ON_MARK`` 0 starts with it), and the bench performs the next write list of the setup file before it goes on. Every pause falls in the middle of each running station's period, with no NCO word pending, so a pause changes no record. The exception is ``idle_slots``, whose pauses come right after a dump of its closed-loop station or a code word crossing. There the engine writes the record and the NCO words, or the lane takes its code word, while no sample flows, and the model takes the pending NCO words at the pause (reading 11 below). ``slips`` disables and enables its station in a pause, and ``track``, ``slips`` and ``history_reset`` place further pauses where the bench can drain the result buffer. The ring reads a record in eight frames of at least 68 ring cycles, about 54 us, while a station at the shortest period makes one every 3.2 us. Without the pauses, most records of a long run are dropped.
 
 Readings chosen where the documents are silent
 ----------------------------------------------
@@ -117,7 +127,9 @@ Testbench
 
 ``tb/twrx_tb.sv`` drives the die's ports only: ``clk`` at the period that sign-off gives (``+period_ns``), ``adc_clk`` at exactly three core periods (the core half period is cut to the picosecond so the ratio stays exact), ``ring_clk`` at 100 ns, the ADC samples and ``pps`` from the vector files, and the register ring through tasks that check every answer's status. Each record read over the ring is matched to the model's record with the same station, second and sample index, and all four words must be equal. Within one station no record may be passed over unless it was counted as skipped or dropped, and at the end of a pass the records read, skipped, waiting and dropped must add up to the model's. ``ring_irq`` and ``scan_out`` are checked in every cycle where the interface defines them. No output is judged before reset has acted, since gate-level runs start from random state.
 
-Simulating the die at about 35,000 core cycles a second, the bench cannot read every record of a long run over a ring that takes 54 us a record. ``codes`` and ``contention`` compare every record; the other runs read a part of their records bit for bit and count the rest. While no sample flows (setup and drain phases), the bench slows or stops ``clk`` between ring edges to save simulated time; every phase in which samples flow runs at the sign-off period.
+Simulating the die at about 35,000 core cycles a second, the bench cannot read every record of a long run over a ring that takes 54 us a record. ``codes``, ``contention`` and ``idle_slots`` compare every record; the other runs read a part of their records bit for bit and count the rest. While no sample flows (setup and drain phases), the bench slows or stops ``clk`` between ring edges to save simulated time; every phase in which samples flow runs at the sign-off period.
+
+A ``+test`` plusarg may name several runs separated by commas, which then follow one another, each from ``rst_n``. The sign-off command takes at most twelve runs, so the bench list of ``design.json`` pairs ``idle_slots`` with ``codes`` and ``history_reset`` with ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +160,10 @@ Simulating the die at about 35,000 core cycles a second, the bench cannot read e
      - ``test_mode`` and ``scan_en`` high at 50 ns; each ``scan_in[k]`` carries its own pseudo-random sequence, which must come out on ``scan_out[k]`` after a delay found by the bench (0 in the RTL, the chain length in the final netlist), with the four delays within one of each other
    * - ``timetag``
      - the same input tagged identically after a core reset released at each of the three slot phases, and under 3 ns of ADC clock wander
+   * - ``idle_slots``
+     - ``adc_clk`` held low for two more periods after every sample, so that every slot with a sample is followed by two idle slots; from the clock edges, that every sample reaches the FIFO at least nine core cycles after the one before, and that every code word crossing and every record meets idle slots, some of each with the stream stopped; every record compared
+   * - ``history_reset``
+     - a closed-loop track past 128 epochs, with records marked not filling read before the core soft reset, which comes at epoch 135; after the release and the setup list again, the first three records and every record from epoch 121 on compared, and ``LATENCY``
 
 SRAM models
 ~~~~~~~~~~~
@@ -193,7 +209,15 @@ A collar whose addresses walk one way only, or which makes no reads, misses one 
 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 and S4 in ``timetag``; R5 in ``slips`` and ``bist``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``. Two weaknesses are known. A core soft reset in the middle of a track with a full slip history is not covered, since the ``resets`` vectors stay below 128 epochs. For S4, the bench cannot see idle slots at the ports, so it does not show that the wander in ``timetag`` made one; a run that forces an idle slot at a context's code fetch is still to be written.
+The findings of the design review (the document *Design review*) map to these checks. R1 and R2 are shown in ``resets``; R3 in ``bist`` and the assertion in each SRAM wrapper; R4 in ``timetag``; R5 in ``slips``, ``bist`` and ``history_reset``; R6 in ``codes``; R7 in ``ring``; S1 in ``resets`` and ``overflow``; S2 and S3 in ``ring`` (range refusals) and ``virus``; S4 in ``idle_slots``.
+
+For S4 the bench makes the idle slots from the ports. In ``idle_slots`` the ADC clock stays low for two more periods after every sample, and the bench checks from the clock edges that each sample reaches the FIFO at least nine core cycles after the one before. The core takes one entry a slot, so the FIFO never holds two, and every slot with a sample is followed by two idle slots. The slot after a code word crossing, in which the context takes the word it fetched, is then idle, and every record write (four cycles) overlaps an idle slot. The three contexts of lane 1 cross together, so their words reach the read-data register in consecutive cycles of one idle slot, which is the failing case of S4. In the run all 11 crossings and all 29 records meet idle slots, 2 of the crossings and 11 of the records with the stream stopped, and every record equals the model's. Station 7's loop is closed and a pause follows each of its dumps, so its NCO words are also written and taken while no sample flows.
+
+The ports do not show which slot the lane takes a word in, so the bench also holds a probe of the RTL, compiled only when ``TWRX_SLOT_PROBE`` is defined (``-DTWRX_SLOT_PROBE`` added to the Verilator command that sign-off keeps beside its bench log). The sign-off builds leave it out, because the bench must not reach inside the die and the netlists do not keep these names. Built on the RTL with the probe, ``idle_slots`` counted every code word taken by lane 1's running contexts (11 for each context) in a mix stage without a sample step, and 29 of 29 records with at least one word written while the slot broadcast held no sample. With the stream at the full rate instead, the edge check, both counts and the probe fail. A copy of the lane in which a running context takes its fetched word only with a sample step passes ``codes``, ``timetag``, ``track``, ``contention`` and ``virus``, and fails ``idle_slots`` from the first record after the first crossing (27 errors).
+
+In ``history_reset`` the station tracks for 135 epochs on period 128, so its slip history is full when the core soft reset comes, which the two records with ``FILLING`` 0 read before the reset show. After the release and the setup list again, the first three records and every record from epoch 121 on (23 in all) equal the model's, so neither the fill count nor the running sum outlives the reset. A copy of the engine that takes the history-full flag from the SRAM even for a fresh station passes ``resets`` and fails ``history_reset`` on all 23 records (and ``slips``, which enables its station again over a full history).
+
+Two weaknesses are known. The idle slots of the sign-off runs follow from the ADC clock edges and the slot rule of the specification, and only the probe, which runs outside sign-off, sees them in the RTL. An NCO word is shown in an idle slot only with the stream stopped, because an idle slot between a dump and sample *n* + 6 while samples flow moves the first sample that uses the word, which the model does not follow.
 
 Netlist simulations
 -------------------

@@ -16,6 +16,10 @@ The lines of <run>_params.hex, the same for every run:
     5  number of pauses
     6  the sample number of each pause, one per line, in order
 
+A run whose contexts cross code words together lists the crossings after the pauses: their
+number, then one per line each sample whose code NCO step moves the lead chip into another code
+word, so that the contexts fetch a word in the slot after it.
+
 A pause stops the sample stream before the given sample: the core has taken every sample
 before it and none after, the bench performs the next write list of <run>_setup.hex, and then
 carries on with that sample. A station enabled in a pause with START_ON_MARK 0 starts with the
@@ -116,6 +120,7 @@ class Run:
         self.pauses = []
         self.latency_station = NO_STATION
         self.passes = 0
+        self.crossings = None
 
     def write(self, address, data):
         status = self.receiver.write(address, data & MASK32)
@@ -202,6 +207,9 @@ class Run:
             (len(self.pauses), "pauses"),
         ]
         params += [(sample, "pause before this sample") for sample in self.pauses]
+        if self.crossings is not None:
+            params.append((len(self.crossings), "code word crossings"))
+            params += [(sample, "a code word crossing at this sample") for sample in self.crossings]
         with open(path + "_params.hex", "w") as output:
             output.write(header + "\n")
             for value, meaning in params:
@@ -460,7 +468,159 @@ def overflow(correlators):
     return repeating("overflow", correlators, 808, stations, 1024, 2)
 
 
-RUNS = [track, virus, contention, slips, codes, resets, timetag, overflow]
+def lead_word(context):
+    """The code word that holds the lead chip of a running context's window."""
+    half_chip = 2 * context.chip + (context.fraction >> 31)
+    return ((half_chip + context.prompt) // 2) % context.code_length // 64
+
+
+def idle_slots(correlators):
+    """Three contexts of lane 1 that cross code words together, and a closed loop on lane 2.
+
+    The bench drives this file with idle slots after every sample. Station 7's loop is closed, so
+    each of its dumps is followed by a pause, in which the engine writes its record and NCO words.
+    Two more pauses follow code word crossings of lane 1.
+    """
+    run = Run("idle_slots", correlators)
+    generator = random.Random(909)
+    lane_stations = [3, 4, 5]
+    period = 256
+    code_length = 250
+    code_start = 60
+    code_freq = 0x5000_0000
+    signals = []
+    for station in lane_stations:
+        code = random_code(generator, code_length)
+        carrier_freq = generator.randrange(-0x0200_0000, 0x0200_0000)
+        run.load_code(station, code)
+        run.configure(station, carrier_freq, code_freq, code_start, code_length, period,
+                      2 * station + 1)
+        signals.append(Signal(code, code_start, code_freq, carrier_freq + 400_000,
+                              24.0 + 6 * station, 0.13 * station))
+
+    loop_station = 7
+    loop_period = 384
+    loop_length = 173
+    loop_code_freq = 0x0400_0000
+    loop_cycles = 2
+    loop_code = random_code(generator, loop_length)
+    loop_signal = Signal(loop_code, 31, loop_code_freq, loop_cycles * loop_code_freq, 35.0, -0.2)
+    signals.append(loop_signal)
+    run.load_code(loop_station, loop_code)
+    run.configure(loop_station, loop_signal.carrier_freq + 500_000, loop_code_freq, 31, loop_length,
+                  loop_period, loop_cycles)
+
+    run.write(model.LOOP_GAINS, gains(8, 11, 4, 10))
+    run.write(model.SLIP_THRESHOLD, 0x0000_4000)
+    run.write(model.CONTROL, control(lane_stations + [loop_station], closed=[loop_station]))
+    run.write(model.SECONDS, 0x0_0C0D)
+
+    total = 8 * period + 16
+    samples = mixture(signals, 0, total, 7.0, generator)
+    dump_pauses = {loop_period * k for k in range(1, total // loop_period + 1)}
+
+    # One sample at a time, so that a pause can follow a crossing. The first and fourth crossings
+    # get one.
+    context = run.receiver.contexts[lane_stations[0]]
+    crossings = []
+    previous = ((2 * code_start + context.prompt) // 2) // 64
+    for sample in range(total):
+        run.feed(samples[sample:sample + 1], {0})
+        word = lead_word(context)
+        crossed = word != previous
+        previous = word
+        if crossed:
+            crossings.append(sample)
+        stop = sample + 1
+        if stop < total and (stop in dump_pauses or (crossed and len(crossings) in (1, 4))):
+            run.pause()
+    for station in lane_stations[1:]:
+        if lead_word(run.receiver.contexts[station]) != lead_word(context):
+            raise ValueError("idle_slots: the contexts of lane 1 no longer share their code phase")
+    run.crossings = crossings
+    return run
+
+
+def history_reset(correlators):
+    """A closed loop whose slip history fills, for a core soft reset after epoch 135.
+
+    The file is a repeating input of one pass, so after the reset and the setup list again its
+    records repeat from the start. The pauses are at most 60 epochs apart, so the result buffer
+    never overflows, and after the reset the bench reads the first three records and every record
+    from epoch 121 on.
+    """
+    run = Run("history_reset", correlators)
+    generator = random.Random(1010)
+    station = 2
+    code_length = 223
+    code_start = 17
+    code_freq = 0x0400_0000
+    cycles_per_chip = 3
+    period = 128
+    epochs = 140
+    threshold = 0x0000_2000
+    code = random_code(generator, code_length)
+    signal = Signal(code, code_start, code_freq, cycles_per_chip * code_freq, 40.0, 0.2)
+
+    run.load_code(station, code)
+    run.configure(station, signal.carrier_freq - 1_500_000, code_freq, code_start, code_length,
+                  period, cycles_per_chip)
+    run.write(model.LOOP_GAINS, gains(7, 10, 4, 10))
+    run.write(model.SLIP_THRESHOLD, threshold)
+    run.write(model.CONTROL, control([station], closed=[station]))
+    run.write(model.SECONDS, 0x0_1234)
+    run.latency_station = station
+
+    total = epochs * period
+    pauses = [60 * period + 64, 120 * period + 64, 130 * period + 64]
+    samples = mixture([signal], 0, total, 6.0, generator)
+    first = 0
+    for stop in pauses + [total]:
+        run.feed(samples[first:stop], {0})
+        if stop != total:
+            run.pause()
+        first = stop
+    run.passes = 1
+
+    # The records that the bench compares must show a history that the reset failed to clear
+    reset_sample = (pauses[-1] + total) // 2
+    indices = [(record, record[0] & 0x3FF_FFFF) for record in run.receiver.records]
+    compared = [record for record, index in indices if index < 3 * period or index >= 120 * period]
+    writes = [write for write_list in run.write_lists for write in write_list]
+    for kept in ("fill", "running_sum"):
+        stale = carried_history(correlators, writes, samples, pauses, station, reset_sample, kept)
+        if all(record in stale for record in compared):
+            raise ValueError(f"history_reset: records do not show a {kept} kept across the reset")
+    return run
+
+
+def carried_history(correlators, writes, samples, pauses, station, reset_sample, kept):
+    """Records of a second pass in which the core reset left part of the station's slip history."""
+    before = model.Receiver(correlators)
+    for address, data in writes:
+        before.write(address, data)
+    for sample in range(reset_sample):
+        before.take(*samples[sample], sample == 0)
+    old = before.loops[station]
+
+    after = model.Receiver(correlators)
+    for address, data in writes:
+        after.write(address, data)
+    loop = after.loops[station]
+    loop.history = list(old.history)
+    loop.write_pointer = old.write_pointer
+    loop.running_sum = old.running_sum
+    if kept == "fill":
+        loop.fill = old.fill
+    for sample, value in enumerate(samples):
+        if sample in pauses:
+            after.pause()
+        after.take(*value, sample == 0)
+    return after.records
+
+
+RUNS = [track, virus, contention, slips, codes, resets, timetag, overflow, idle_slots,
+        history_reset]
 
 
 def main():

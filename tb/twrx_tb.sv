@@ -171,6 +171,13 @@ module twrx_tb;
   real wander_limit_ns = 0.0;
   int fast_edges = 0;
 
+  // Extra ADC periods of low clock after every sample, and the core clock edges counted at each ADC rising edge
+  int adc_gap_periods = 0;
+  longint clk_rises = 0;
+  longint adc_rise_clk [0:EDGE_LIMIT-1];
+
+  always @(posedge clk) clk_rises++;
+
   // The ADC clock stops before the rising edge of a source position in adc_stops, or while adc_hold is set
   longint adc_stops [$];
   bit adc_hold = 1'b0;
@@ -230,7 +237,7 @@ module twrx_tb;
         #(adc_period_ns / 2.0);
       end
       high_ns = adc_period_ns / 2.0;
-      low_ns = adc_period_ns / 2.0;
+      low_ns = adc_period_ns / 2.0 + adc_gap_periods * adc_period_ns;
       if (fast_edges > 0) begin
         high_ns = period_ns;
         low_ns = period_ns;
@@ -248,7 +255,10 @@ module twrx_tb;
 
       adc_edges++;
       last_adc_rise = $realtime;
-      if (adc_edges < EDGE_LIMIT) adc_rise_time[adc_edges] = $realtime;
+      if (adc_edges < EDGE_LIMIT) begin
+        adc_rise_time[adc_edges] = $realtime;
+        adc_rise_clk[adc_edges] = clk_rises;
+      end
       adc_clk = 1'b1;
       next_sample = source_sample(adc_edges);
       #2.0;
@@ -513,6 +523,8 @@ module twrx_tb;
   int latency_bound = 0;
   int pause_count = 0;
   longint pause_position [0:PARAM_LIMIT-1];
+  int crossing_count = 0;
+  longint crossing_position [0:PARAM_LIMIT-1];
   longint second_mark [int];
   logic [31:0] setup_control = 32'h0;
   int station_period [0:8];
@@ -555,6 +567,12 @@ module twrx_tb;
     file_passes = int'(param_lines[4]);
     pause_count = int'(param_lines[5]);
     for (int pause = 0; pause < pause_count; pause++) pause_position[pause] = param_lines[6 + pause];
+    crossing_count = 0;
+    if (param_count > 6 + pause_count) begin
+      crossing_count = int'(param_lines[6 + pause_count]);
+      if (7 + pause_count + crossing_count > param_count) error($sformatf("%sparams.hex lists too few code word crossings", prefix));
+    end
+    for (int crossing = 0; crossing < crossing_count; crossing++) crossing_position[crossing] = param_lines[7 + pause_count + crossing];
 
     // Write lists, each ended by FFFFFFFFFFF
     for (int item = 0; item < SETUP_LIMIT; item++) setup_lines[item] = {44{1'b0}};
@@ -1926,6 +1944,213 @@ module twrx_tb;
     stop_adc();
   endtask
 
+  // Idle slots at code word fetches and record writes
+  //
+  // The ADC clock stays low for two more periods after every sample, so each sample reaches the FIFO at least
+  // nine core cycles after the one before. The FIFO then never holds two entries, so every slot with a sample
+  // is followed by two idle ones: the slot after a code word crossing, in which the context takes its new word,
+  // is idle, and every record write, four cycles long, overlaps an idle slot. Each dump of the closed-loop
+  // station is followed by a pause, as are two crossings, so those records, NCO words and code words are
+  // written while no sample flows at all.
+  localparam int IDLE_GAP_PERIODS = 2;
+  localparam int IDLE_SPACING = 9;
+
+  // Core cycles between the FIFO writes of a sample and the next one
+  function automatic longint cycles_after(input longint sample);
+    return adc_rise_clk[file_base + sample + 2] - adc_rise_clk[file_base + sample + 1];
+  endfunction
+
+  function automatic bit paused_after(input longint sample);
+    for (int pause = 0; pause < pause_count; pause++) begin
+      if (pause_position[pause] == sample + 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_idle_slots();
+    int crossings_slow;
+    int crossings_stopped;
+    int records_slow;
+    int records_stopped;
+    int short_gaps;
+    longint position;
+    short_gaps = 0;
+    for (longint sample = 0; sample + 1 < file_count; sample++) begin
+      if (cycles_after(sample) < IDLE_SPACING) begin
+        short_gaps++;
+        if (short_gaps <= 3) error($sformatf("sample %0d reached the FIFO %0d core cycles after sample %0d", sample + 1,
+                                             cycles_after(sample), sample));
+      end
+    end
+    crossings_slow = 0;
+    crossings_stopped = 0;
+    for (int crossing = 0; crossing < crossing_count; crossing++) begin
+      if (paused_after(crossing_position[crossing])) crossings_stopped++;
+      else if (cycles_after(crossing_position[crossing]) >= IDLE_SPACING) crossings_slow++;
+    end
+    records_slow = 0;
+    records_stopped = 0;
+    for (int record = 0; record < expected_count; record++) begin
+      position = expected_position[record];
+      if (position < 0 || position + 1 >= file_count) continue;
+      if (paused_after(position)) records_stopped++;
+      else if (cycles_after(position) >= IDLE_SPACING) records_slow++;
+    end
+    $display("idle slots: %0d of %0d code word crossings followed by idle slots, %0d of them with the stream stopped", crossings_slow
+             + crossings_stopped, crossing_count, crossings_stopped);
+    $display("idle slots: %0d of %0d records written with idle slots, %0d of them with the stream stopped", records_slow + records_stopped,
+             expected_count, records_stopped);
+    if (crossings_slow + crossings_stopped != crossing_count || crossings_slow == 0 || crossings_stopped == 0) begin
+      error("not every code word crossing was followed by idle slots, in both kinds");
+    end
+    if (records_slow + records_stopped != expected_count || records_slow == 0 || records_stopped == 0) begin
+      error("not every record was written with idle slots, in both kinds");
+    end
+  endtask
+
+`ifdef TWRX_SLOT_PROBE
+  // Idle slots as the RTL sees them, in a build on the RTL alone, while the stream runs with gaps: code words taken by
+  // lane 1's running contexts in a mix stage without a sample step, and record words written while the slot
+  // broadcast holds no sample
+  int probe_captures [3] = '{0, 0, 0};
+  int probe_idle_captures [3] = '{0, 0, 0};
+  int probe_records = 0;
+  int probe_idle_records = 0;
+  int probe_idle_words = 0;
+
+  always @(posedge clk) begin
+    if (adc_gap_periods > 0) begin
+      for (int c = 0; c < 3; c++) begin
+        if (dut.u_core.u_lane1.select_mix[c] && dut.u_core.u_lane1.capture_due_m && dut.u_core.u_lane1.running[c]) begin
+          probe_captures[c]++;
+          if (!dut.u_core.u_lane1.m_step) probe_idle_captures[c]++;
+        end
+      end
+      if (dut.u_core.u_result.write_now) begin
+        if (dut.u_core.u_result.word_index == 2'd0) probe_idle_words = 0;
+        if (!dut.u_core.slot_valid) probe_idle_words++;
+        if (dut.u_core.u_result.word_index == 2'd3) begin
+          probe_records++;
+          if (probe_idle_words > 0) probe_idle_records++;
+        end
+      end
+    end
+  end
+
+  task automatic check_probe();
+    $display("probe: lane 1 code words taken in idle slots %0d %0d %0d of %0d %0d %0d", probe_idle_captures[0], probe_idle_captures[1],
+             probe_idle_captures[2], probe_captures[0], probe_captures[1], probe_captures[2]);
+    $display("probe: records with a word written in an idle slot %0d of %0d", probe_idle_records, probe_records);
+    for (int c = 0; c < 3; c++) begin
+      if (probe_idle_captures[c] == 0 || probe_idle_captures[c] != probe_captures[c]) begin
+        error($sformatf("lane 1 context %0d took a code word in a slot with a sample", c));
+      end
+    end
+    if (probe_records != expected_count || probe_idle_records != probe_records) error("a record was written without an idle slot");
+  endtask
+`endif
+
+  task automatic run_idle_slots();
+    int count;
+    logic [31:0] value;
+    load_vectors("idle_slots");
+    setup_pass();
+    adc_gap_periods = IDLE_GAP_PERIODS;
+    reset_checker();
+    start_file_samples(file_length() + 1);
+    for (int pause = 0; pause <= pause_count; pause++) begin
+      read_while_running(expected_count, -1);
+      wait (adc_stopped);
+      if (pause < pause_count) begin
+        slow_clock(1'b1);
+        wait_engine_idle();
+        ring_read(RESULT_WAITING, value);
+        read_records(value / 4, count);
+        apply_list(pause + 1);
+        slow_clock(1'b0);
+        adc_hold = 1'b0;
+        wait (!adc_stopped);
+      end
+    end
+    adc_gap_periods = 0;
+    finish_pass(expected_count, expected_count);
+    check_status_clean(ERROR_FLAGS);
+    check_idle_slots();
+`ifdef TWRX_SLOT_PROBE
+    check_probe();
+`endif
+  endtask
+
+  // Core soft reset in mid-track with a full slip history
+  //
+  // The station tracks past 128 epochs, and records with FILLING 0 are read in the last pause. The core reset
+  // comes halfway from that pause to the end of the file, mid-period. After it the setup list is written again
+  // (codes too, since the code SRAM contents are undefined), and the records must repeat the model's from the
+  // start: the first ones filling, and from epoch 121 on the fill reaching 128 and the slip test from a fresh
+  // running sum.
+  task automatic history_pause(input int pause, input bit after_reset);
+    logic [31:0] value;
+    int count;
+    wait (adc_stopped);
+    slow_clock(1'b1);
+    wait_engine_idle();
+    ring_read(RESULT_WAITING, value);
+    if (pause == pause_count - 1) begin
+      read_records(value / 4, count);
+    end else if (pause == 0 && after_reset) begin
+      read_records(3, count);
+      skip_records(value / 4 - count);
+    end else begin
+      skip_records(value / 4);
+    end
+    apply_list(pause + 1);
+    slow_clock(1'b0);
+    adc_hold = 1'b0;
+    wait (!adc_stopped);
+  endtask
+
+  task automatic run_history_reset();
+    logic [31:0] value;
+    longint reset_sample;
+    int full;
+    load_vectors("history_reset");
+    setup_pass();
+    reset_checker();
+    start_file_samples(-1);
+    last_records.delete();
+    for (int pause = 0; pause < pause_count; pause++) history_pause(pause, 1'b0);
+    full = 0;
+    while (last_records.size() >= 4) begin
+      if (!last_records[0][62]) full++;
+      repeat (4) void'(last_records.pop_front());
+    end
+    $display("records with a full slip history before the reset: %0d of %0d matched", full, matched_count);
+    if (full == 0) error("no record read before the reset shows a full slip history");
+
+    reset_sample = (pause_position[pause_count - 1] + file_count) / 2;
+    $display("core soft reset at file sample %0d, epoch %0d of station period %0d", reset_sample,
+             reset_sample / station_period[latency_station], station_period[latency_station]);
+    while (file_position() < reset_sample - 600) @(posedge adc_clk);
+    align_time = adc_edge_time(file_base + reset_sample) + 0.5 * adc_period_ns;
+    core_soft_reset(-1, 30);
+    source_mode = SOURCE_IDLE;
+    first_access_after_reset();
+    ring_check(SECONDS, 32'h0);
+    check_time_valid(1'b0);
+    ring_check(RESULT_WAITING, 32'h0);
+    ring_check(CONTROL, 32'h0);
+    ring_write(STATUS, ERROR_FLAGS);
+
+    setup_pass();
+    reset_checker();
+    start_file_samples(file_length() + 1);
+    for (int pause = 0; pause < pause_count; pause++) history_pause(pause, 1'b1);
+    wait (adc_stopped);
+    finish_pass(expected_count, expected_count);
+    check_status_clean(ERROR_FLAGS);
+    check_latency(value);
+  endtask
+
   // Scan shift
   //
   // Every chain carries its own pseudo-random sequence. The bench finds each chain's delay from the last
@@ -2009,6 +2234,7 @@ module twrx_tb;
 
   // Runs
   initial begin
+    int start;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2026,7 +2252,29 @@ module twrx_tb;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     #(100.0 + 0.41 * period_ns);
     die_reset(1);
-    case (test_name)
+
+    // A list of runs, separated by commas, runs one after another from rst_n
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        if (start > 0) begin
+          source_mode = SOURCE_IDLE;
+          adc_hold = 1'b0;
+          wait (!adc_stopped);
+          die_reset(1);
+          repeat (20) @(posedge adc_clk);
+        end
+        run_test(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    ring_flush();
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    $display("test %s", name);
+    case (name)
       "track": run_track();
       "virus": run_virus();
       "bist": run_bist();
@@ -2039,11 +2287,11 @@ module twrx_tb;
       "overflow": run_overflow();
       "timetag": run_timetag();
       "scan": run_scan();
-      default: error($sformatf("no run named %s", test_name));
+      "idle_slots": run_idle_slots();
+      "history_reset": run_history_reset();
+      default: error($sformatf("no run named %s", name));
     endcase
-    ring_flush();
-    finish_run();
-  end
+  endtask
 
   // Watchdog
   initial begin

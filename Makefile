@@ -73,7 +73,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 # whole sign-off from a clean checkout: the die to GDS, the sign-off command, then our own checks on its output
-signoff: gds
+signoff: eco-gds
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 

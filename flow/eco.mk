@@ -1,11 +1,9 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
-# Status: not a stage of 'make signoff', which reads the flow's own layout (LAYOUT_RESULTS); 'make eco-gds' runs
-# this stage by hand, and sign-off on its result takes -D layout=build/eco/results/ihp-sg13g2/twrx_chip/eco.
-# With the flow's layer adjustments in its global route, its round on route-16 read setup -4.007 ns once
-# extracted (from -1.837 ns): the rerouted nets detoured. With the layers' whole capacity, its round on route-17
-# took setup from -2.174 to -0.784 ns and met hold in sign-off's own timing, but left 19 antenna nets (its
-# antenna pass was dropped for routing violations) and recovery at -0.557 ns (runs/run-17.rst).
+# It is the last stage of the chain: 'make signoff', the views, the pictures and the netlist simulations read its
+# layout (LAYOUT_RESULTS). Two rounds on route-17 (eco-18) took setup from -2.174 to -0.711 ns on the stage's
+# own extraction, met hold and recovery (the reset nets become trees in the first round), and ended with no
+# antenna violation and no routing violation (runs/run-18.rst).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -13,7 +11,7 @@
 # parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
-ECO_ROUNDS = 1
+ECO_ROUNDS = 2
 ECO_THREADS = 8
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
@@ -21,7 +19,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
+ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
 	$(content_stamp)

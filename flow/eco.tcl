@@ -162,23 +162,9 @@ proc report_figures {stage} {
 # Clock drivers over the fanout limit
 # Repair leaves clock nets alone, and the tree builder left some roots driving 16 or 32 buffers against
 # Liberty's limit of 8. Each such driver is cloned beside its loads, split into groups of 8 at most by halving
-# along the longer side, and every clone takes the same input, so the tree keeps its depth.
-proc split_loads {iterms} {
-  if {[llength $iterms] <= 8} { return [list $iterms] }
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
-}
+# along the longer side (split_loads, from the reset trees), and every clone takes the same input, so the tree
+# keeps its depth.
+source [file join [file dirname [info script]] reset_tree.tcl]
 
 proc split_clock_driver {inst} {
   set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
@@ -380,6 +366,14 @@ puts "ECO $stage: $clones clock buffer clones"
 lassign [twrx_move_stray_clock_sinks 0.16] moved stayed
 puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed left"
 
+# Reset trees
+# A layout whose reset nets were buffered by repair_design (route-17 and earlier) gets the flow's reset trees
+# here, once: recovery on eco-17 was -0.557 ns behind a chain of eleven fanout buffers.
+foreach net_name $::twrx_reset_nets {
+  if {[$block findInst [string map {/ _} $net_name]_tree_root] ne "NULL"} continue
+  twrx_build_reset_tree $net_name sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+}
+
 # Slew, load and fanout
 # The margins cover the nets that repair estimates rather than reads from the SPEF.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -456,39 +450,85 @@ write_sdc -no_timestamp [file rootname $routed].sdc
 puts "ECO $stage routed round written: [elapsed]"
 
 # Antennas
-# Rerouted long nets can break the antenna rule again, so diodes and another detailed route follow, twice at
-# most. The diodes' incremental global route meets the same full gcells at pins as the round's own: without
-# -allow_congestion it stopped the round on route-16 with GRT-0232 after 39 nets had taken 91 diodes, and with
-# it the pass's guides crossed SRAMs, where the detailed router left 146 to 181 shorts with the SRAM grid's
-# Metal5 straps after 60 iterations. So each pass's detailed route is bounded, and a pass that leaves any
-# routing violation is dropped: the round then keeps its routed database, with the antenna violations that
-# check_antennas lists, rather than shorts.
-check_antennas -report_file $reports/eco_${stage}_antennas_routed.log
-set kept routed
+# Rerouted long nets can break the antenna rule again. repair_antennas routes each repaired net globally once
+# more, and with the gcells at pins full its guides crossed SRAMs: on eco-17 the detailed router then left 66
+# shorts with the SRAMs' Metal4 supply pins, still 43 after 20 iterations. A diode is therefore placed beside
+# each violating pin instead, and the net loses its wire but keeps the round's guides, so the detailed router
+# routes it again where it ran and joins the diode. One sg13g2_antennanp (2.0 um2 of diffusion) raises the
+# cumulative ratio limit from 200 to about 40,000, where eco-17's worst net read 518. A pass that leaves any
+# routing violation is dropped, and the round then keeps its routed database with the antenna violations that
+# check_antennas lists.
+proc antenna_pins {report} {
+  set pins [dict create]
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} { dict set pins $pin $net }
+  }
+  close $stream
+  return [dict keys $pins]
+}
+
+proc add_diodes {pins pass} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set nets [dict create]
+  set diodes {}
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$::block findInst [string range $pin 0 $split-1]]
+    if {$inst eq "NULL"} { error "antenna pin $pin: no such instance" }
+    set iterm [$inst findITerm [string range $pin $split+1 end]]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $::block $master eco_antenna_$::stage\_$pass\_[llength $diodes]]
+    twrx_place_at_centre $diode [list $iterm]
+    [$diode findITerm A] connect $net
+    dict set nets [$net getName] $net
+    lappend diodes $diode
+  }
+
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_connect
+  return [list [llength $diodes] [dict size $nets]]
+}
+
+set antenna_report $reports/eco_${stage}_antennas_routed.log
+check_antennas -report_file $antenna_report
+file copy -force $routed $output
+file copy -force [file rootname $routed].sdc [file rootname $output].sdc
+set kept "routed round"
 for {set pass 1} {$pass <= 2 && [check_antennas]} {incr pass} {
+  set pins [antenna_pins $antenna_report]
   remove_fillers
-  repair_antennas -allow_congestion
+  lassign [add_diodes $pins $pass] diodes nets
+  puts "ECO $stage antenna pass $pass: $diodes diodes on $nets nets"
   set pass_report $reports/eco_${stage}_antenna_${pass}_drc.rpt
   detailed_route {*}$route_arguments -droute_end_iter 20 -output_drc $pass_report
   set violations [route_violations $pass_report]
   puts "ECO $stage antenna pass $pass: $violations routing violations, [elapsed]"
-  finish_layout
   if {$violations > 0} {
-    set kept failed
+    puts "ECO $stage: antenna pass $pass dropped"
     break
   }
-  set kept antenna
-}
-if {$kept eq "antenna"} {
-  check_antennas -report_file $reports/eco_${stage}_antennas.log
-}
-if {$kept eq "failed"} {
-  puts "ECO $stage: the antenna pass left routing violations; the routed round is kept"
-  file copy -force $routed $output
-  file copy -force [file rootname $routed].sdc [file rootname $output].sdc
-} else {
+  finish_layout
   write_db $output
   write_sdc -no_timestamp [file rootname $output].sdc
+  set kept "antenna pass $pass"
+  set antenna_report $reports/eco_${stage}_antennas_$pass.log
+  check_antennas -report_file $antenna_report
 }
 puts "ECO $stage written ($kept): [elapsed]"
 

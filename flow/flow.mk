@@ -96,8 +96,8 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sha $(FLOW_STAMPS)/route.done
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FINAL_GDS = $(FLOW_RESULTS)/twrx_chip.gds
-# The layout that sign-off, the views and the pictures read
-LAYOUT_RESULTS = $(FLOW_RESULTS)
+# The layout that sign-off, the views, the pictures and the netlist simulations read: the ECO stage's
+LAYOUT_RESULTS = $(ECO_RESULTS)
 
 # stream_gds: the seal ring for the die's side, stream-out with the seal ring merged, then density fill into
 # twrx_chip.gds. Arguments: the results folder, the ORFS command for its variant, the seal ring's folder.
@@ -156,7 +156,7 @@ place-report: place
 # the mode SDCs
 VIEWS_DIR = build/views
 .PHONY: views
-views: gds
+views: eco-gds
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  FLOW_RESULTS=$(LAYOUT_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \

@@ -1,7 +1,7 @@
 # Netlist simulations in Icarus: the four-state reset check and the scan shift through every chain
 
 NETSIM_BUILD ?= build/netsim
-NETSIM_NETLIST ?= build/flow/results/ihp-sg13g2/twrx_chip/base/6_final.v
+NETSIM_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 NETSIM_OPENROAD = openroad -no_init -exit -threads 4
 
 # Each simulation must finish within 15 minutes

@@ -325,6 +325,56 @@ if {$output eq ""} {
 # Parasitics of the input
 read_corners $::env(ECO_PARASITICS)
 
+# Drivers of long nets
+# Repair sees a routed net by its Steiner estimate, and some nets run three to six times their span (route-17:
+# the a221oi_1 u_core/u_result/_0876_ drove 1,083 um of wire over a 294 um span), so repair_design leaves their
+# drivers over the load and slew limits (eco-18: 14 load pins after two rounds). A net that breaks either limit
+# on the extracted parasitics is driven through a buf_8 beside its driver instead, so that the driver sees a
+# short stub. The nets are found here, on the SPEF, and buffered once the round's global route has started.
+proc odb_iterm {pin} {
+  set split [string last / $pin]
+  set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $pin 0 $split-1]]]
+  if {$inst eq "NULL"} { return "" }
+  set iterm [$inst findITerm [string range $pin $split+1 end]]
+  if {$iterm eq "NULL"} { return "" }
+  return $iterm
+}
+
+proc long_net_drivers {} {
+  set drivers [dict create]
+  foreach check {max_capacitance max_slew} {
+    foreach pin [limit_violators $check] {
+      set iterm [odb_iterm $pin]
+      if {$iterm eq ""} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq ""} continue
+      set master [[$driver getInst] getMaster]
+      if {[$master isPad] || [$master getName] in {sg13g2_buf_8 sg13g2_buf_16}} continue
+      dict set drivers [$net getName] $driver
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc buffer_driver {driver index} {
+  set net [$driver getNet]
+  set name eco_drive_$::stage\_$index
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set stub [odb::dbNet_create $::block $name]
+  twrx_place_at_centre $buffer [list $driver]
+  $driver disconnect
+  $driver connect $stub
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+}
+
+set long_drivers [long_net_drivers]
+
 # Estimates for changed nets
 # read_spef leaves the resizer without a parasitics source, and with none it sees every net that it changes as
 # unloaded. It is given the placement source instead: nets that repair changes get Steiner estimates, every
@@ -366,6 +416,13 @@ puts "ECO $stage: $clones clock buffer clones"
 lassign [twrx_move_stray_clock_sinks 0.16] moved stayed
 puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed left"
 
+set index 0
+foreach driver $long_drivers {
+  buffer_driver $driver $index
+  incr index
+}
+puts "ECO $stage: $index drivers of long nets buffered"
+
 # Reset trees
 # A layout whose reset nets were buffered by repair_design (route-17 and earlier) gets the flow's reset trees
 # here, once: recovery on eco-17 was -0.557 ns behind a chain of eleven fanout buffers.
@@ -375,8 +432,13 @@ foreach net_name $::twrx_reset_nets {
 }
 
 # Slew, load and fanout
-# The margins cover the nets that repair estimates rather than reads from the SPEF.
+# The margins cover the nets that repair estimates rather than reads from the SPEF. repair_design may not use
+# buf_1: its fanout buffers of size 1 drove up to 378 fF once routed in eco-18's first round (2.38 ns of slew).
+# Timing repair keeps it, since without it a setup repair strung 40 buf_2 rebuffers on one lane path (eco-19's
+# trial round, -1.422 ns once routed).
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_use sg13g2_buf_1
 puts "ECO $stage repair_design: [elapsed]"
 puts "ECO $stage estimate:[slack_summary]"
 

@@ -36,3 +36,9 @@ route-17,2026-12-23,4f3fcf7,detail_route,,,,0,0,4545083,,,14 threads; no violati
 eco-16,2026-12-23,bdc6465,eco,-4.007,-1860,-0.326,,0,4545083,,,one ECO round on route-16: estimates +0.005 and +0.080 ns; routed clean; antenna pass dropped (346 violations); extracted setup -4.007 ns (from -1.837) on rerouted nets of 0.4 to 0.5 pF; not used
 signoff-17,2026-12-23,98027e8,signoff,-2.174,-138.2,-0.092,0,0,4545083,,,whole sign-off run on route-17: setup -2.174 ns (583 endpoints) and hold -0.092 ns (fast); recovery -0.224 ns; 14 slew and 33 load pins; clock slew 511 ps on 5 pins; lvs gatesim antenna ir power pass; skew 1.207 ns and insertion 3.076 ns at slow; all SRAMs 0.38 ns or more ahead of their read-data registers; DRC rules all pass; verdict SIGNOFF FAIL on the stale drc pending row alone (removed during the run)
 eco-17,2026-12-23,8840bf0,eco,-0.784,-17.6,0.076,,0,4545083,,,one ECO round on route-17 with the layers' whole capacity in its global route: measured setup -0.784 ns (from -2.174) and hold met; recovery -0.557 ns (from -0.224); 8 slew and 15 load pins; 19 antenna nets left after a dropped antenna pass; not in the sign-off chain
+eco-18,2026-12-23,3d0c033,eco,-0.711,-2.2,0.078,,0,4545083,,,two ECO rounds on route-17: reset nets rebuilt as trees (core 14222 loads; 2341 buffers) and recovery met; antenna diodes placed on the round's guides (22+1 and 4 nets; none left; no routing violation); setup -1.541 after round 1 (a buf_1 fanout buffer on 378 fF) and -0.711 ns after round 2; hold met; 0 slew and 14 load pins
+signoff-18,2026-12-23,3d0c033,signoff,-0.711,-2.47,,0,,4545083,,,whole make signoff on eco-18 killed by the kernel's OOM killer after 22 min (other runs beside it): setup -0.711 ns (20 endpoints) in func and bist at slow; hold and recovery met; 13/14 pins over their load limit; clock slew 159.32 ps on one pin (typ); antenna equiv rtl crossings sdc constrained exceptions corners macros pass; lvs gatesim drc ir power mutants routing not reached
+eco-19,2026-12-23,dd8fab0,eco,-0.800,-1.8,0.078,,0,4545083,,,trial third round on eco-18: 14 nets over a limit on the extraction driven through buf_8s; no pin over the load or slew limit; setup -0.800 ns (engine residual_q[33] to sum_q[37] through a round-1 buf_1 on 289 fF); a first try with buf_1 barred from timing repair too strung 40 buf_2 rebuffers on one lane path (-1.422 ns)
+trial18,2026-12-23,uncommitted,cts,-0.33,-4.9,0.05,,,4545083,,,result SRAM against the keep-out's west side (40 um channel) and reset trees at placement; placement half perimeter of result-to-engine nets 53076 um against 40720 (route-17), to the ring 28076 against 30680, so not kept; global route with long-net repair stopped with EST-0104
+eco-20,2026-12-23,dd8fab0,eco,-0.132,-0.66,0.079,,0,4545083,,,two ECO rounds on route-17 with long-net drivers buffered on the extraction (36 in round 1) and reset trees: round 1 -0.818 ns, round 2 -0.132 ns; hold met; 0 slew and 1 load pin; no antenna or routing violation
+signoff-20,2026-12-23,dd8fab0,signoff,-0.251,-0.91,,0,,4545083,,,whole make signoff of dd8fab0 on eco-20; DRC still running at landing so no verdict; setup -0.251 ns (12 endpoints; core reset release into the ring's ready synchronizer); hold and recovery met; 1 pin over its load limit (606 fF); clock slew 159.77 ps on 1 pin; lvs gatesim ir power antenna mutants pass; skew 1.197 ns; insertion 3.071; SRAMs ahead by 0.370 ns or more

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is the routed die of run route-17 (flow of 4f3fcf7), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the sign-off drop check's IR map of signoff-17.
 
-**Status: not signed off.** The whole `signoff` run has been made on route-17, the routed, filled and sealed GDS of the frozen RTL from the flow of 4f3fcf7, in func, shift and bist at every corner (signoff-17, runs/run-17.rst). LVS, the netlist simulations (BIST included), equivalence, antenna, the drop check and the power check pass; setup (-2.174 ns at slow on 583 endpoints), hold (-0.092 ns), recovery, slew and capacitance limits, clock slew on five pins and the routing top-layer item do not, so it is not signed off, and each miss stands in signoff/pending with its figure. The kit's DRC decks find nothing on route-17, extra parts included (route-16's 74 TopVia1 errors, from grid via arrays that overlapped beside two SRAMs, are gone now that the grid's stripes keep clear of the SRAM edges). signoff-17's last line reads `SIGNOFF FAIL ... failed: drc; open: routing, slack, clocks, electrical`: the drc item that failed is the run's check of the pending list, since the run had read the list with route-16's drc row still in it ("nothing fails under the pending row twrx_chip:drc: remove the row"); that row was removed while the run went on, and every other failing item is open under its pending row. The run took 3 h 36 min, most of it the DRC's extra part of 179 rules on one thread. The RTL is frozen at 864a420. The ECO stage (flow/eco.tcl, `make eco-gds`) repairs on extracted parasitics. Its round on route-16 made setup worse (-1.837 to -4.007 ns once extracted), since its rerouted nets detoured; with the layers' whole capacity in its global route, its round on route-17 (eco-17) took setup to -0.784 ns on 44 endpoints and met hold in every mode under `signoff run --only` (slack, electrical, clocks, antenna, lvs, equiv; LVS passes), but left 19 nets over the antenna rule and recovery at -0.557 ns. So `make signoff` still signs off the flow's own layout, and the stage joins the chain once its antenna pass and the reset tree are mended (runs/run-17.rst).
+**Status: not signed off.** The ECO stage is now the last stage of `make signoff`. The whole `make signoff` of dd8fab0 (signoff-20, runs/run-18.rst) on eco-20 (route-17 and two ECO rounds) read setup -0.251 ns at slow on 12 endpoints, hold and recovery met in every mode and corner, one pin over its load limit, clock slew 159.77 ps on one pin, and passed lvs, gatesim, antenna, ir (VDD 7.99 mV), power, equiv and mutants; its DRC had not ended when the session closed, so the run has no verdict line and the ECO layout's DRC is not known. Core skew is 1.197 ns against 0.6 ns. Every miss stands in signoff/pending; the routing top_layer row is a tool: row, and the own check signal-layers stands in for it.
 
 ## Targets and results
 

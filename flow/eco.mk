@@ -11,15 +11,16 @@
 # parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
-ECO_ROUNDS = 2
-ECO_THREADS = 8
+ECO_ROUNDS = 3
+ECO_THREADS = 12
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc
+ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc \
+  constraints/twrx_synchronizers.sdc
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
 	$(content_stamp)

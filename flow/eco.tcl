@@ -27,6 +27,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # muxes get their generated clocks and every clock is propagated.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# The synchronizers' 5 ns bounds name flop pins, which exist once scan is in, so the ECO reads them as sign-off
+# does. Without them the rounds saw the core reset's path into the ring's ready synchronizer under the 8 ns
+# bound between domains, and left it at -0.251 ns (signoff-20).
+source [file join [file dirname $::env(SDC_FILE)] twrx_synchronizers.sdc]
 set_propagated_clock [all_clocks]
 
 # Via resistance and estimates
@@ -254,8 +258,19 @@ proc twrx_move_stray_clock_sinks {threshold} {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf_net] }
       }
       if {$best eq ""} {
+        # No leaf with room: the sink gets a leaf buffer of its own beside it, so that it is clocked one
+        # buffer later, as its neighbours are.
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] \
+          eco_clock_leaf_$::stage\_$stayed]
+        set leaf_net [odb::dbNet_create $::block eco_clock_leaf_$::stage\_$stayed]
+        $leaf_net setSigType CLOCK
+        twrx_place_at_centre $buffer [list $sink]
+        $sink disconnect
+        $sink connect $leaf_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf_net
         incr stayed
-        puts [format "Stray clock sink: %s (%.3f ns) stays, no leaf with room" $name $slew]
+        puts [format "Stray clock sink: %s (%.3f ns) on a leaf buffer of its own" $name $slew]
         continue
       }
       $sink disconnect
@@ -373,7 +388,40 @@ proc buffer_driver {driver index} {
   [$buffer findITerm X] connect $net
 }
 
-set long_drivers [long_net_drivers]
+# Slow drivers on near-critical paths
+# A driver within the limits can still be slow on its routed net: on eco-20 u_core/u_regs/_09886_ (nand3_1) drove
+# 145 fF with 2.0 ns of slew at slow, and its path missed setup by 0.132 ns after repair had met it on estimates.
+# A driver on a path of the slow corner with less than 0.15 ns of slack whose output slew exceeds 0.6 ns is
+# buffered in the same way.
+proc slow_path_drivers {} {
+  set file $::env(OBJECTS_DIR)/eco_slow_paths.rpt
+  report_checks -path_delay max -scenes slow -slack_max 0.15 -group_path_count 2000 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 -no_line_splits > $file
+  set drivers [dict create]
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    # Fanout, load, slew, delay and time, then the edge, the output pin and its cell
+    if {![regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line \
+      -> slew pin master]} continue
+    if {$slew <= 0.6 || $master in {sg13g2_buf_8 sg13g2_buf_16} || [string match sg13g2_IOPad* $master]} continue
+    set iterm [odb_iterm $pin]
+    if {$iterm eq "" || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set drivers [$net getName] $iterm
+  }
+  close $stream
+  return $drivers
+}
+
+set long_drivers [dict create]
+foreach driver [long_net_drivers] {
+  dict set long_drivers [[$driver getNet] getName] $driver
+}
+set slow_drivers [slow_path_drivers]
+puts "ECO $stage: [dict size $long_drivers] nets over a limit, [dict size $slow_drivers] slow drivers on\
+  near-critical paths: [dict keys $slow_drivers]"
+set long_drivers [dict values [dict merge $slow_drivers $long_drivers]]
 
 # Estimates for changed nets
 # read_spef leaves the resizer without a parasitics source, and with none it sees every net that it changes as
@@ -413,8 +461,11 @@ foreach inst [$block getInsts] {
   incr clones [split_clock_driver $inst]
 }
 puts "ECO $stage: $clones clock buffer clones"
-lassign [twrx_move_stray_clock_sinks 0.16] moved stayed
-puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed left"
+# Sign-off judges clock slew at the typical corner against 0.15 ns, and on eco-20 a sink that read under 0.16 ns
+# at slow on this stage's extraction read 0.160 ns at typical there (u_core/u_engine/product_q[29]): the
+# threshold is 0.12 ns at slow.
+lassign [twrx_move_stray_clock_sinks 0.12] moved stayed
+puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed on leaf buffers of their own"
 
 set index 0
 foreach driver $long_drivers {

@@ -101,7 +101,35 @@ proc twrx_build_reset_tree {net_name leaf_master upper_master root_master} {
     dict set masters $role $master
   }
 
-  set loads [twrx_collapse_buffers $net]
+  set all_loads [twrx_collapse_buffers $net]
+  # Data loads
+  # A reset level is also sampled as data: the ring's and the ADC interface's ready synchronizers take it on
+  # their first stage, under the synchronizers' 5 ns bound. At a tree's leaves such a pin saw the whole tree:
+  # on eco-20 the core reset reached u_core/u_ring/u_core_ready_sync 4.88 ns after the edge (setup -0.251 ns
+  # at slow), through a root 700 um away, though the synchronizer stands 90 um from the reset synchronizer.
+  # Every pin other than a register's RESET_B is therefore driven through a buf_8 beside the net's driver.
+  set loads {}
+  set data {}
+  foreach iterm $all_loads {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend loads $iterm } else { lappend data $iterm }
+  }
+  if {[llength $data]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set buffer [odb::dbInst_create $block [$libs findMaster sg13g2_buf_8] ${prefix}_data]
+    set data_net [odb::dbNet_create $block ${prefix}_data]
+    twrx_place_at_centre $buffer [expr {$driver eq "" ? $data : [list $driver]}]
+    foreach iterm $data {
+      $iterm disconnect
+      $iterm connect $data_net
+    }
+    [twrx_signal_iterm $buffer 1] connect $data_net
+    [twrx_signal_iterm $buffer 0] connect $net
+    puts "Reset tree $net_name: [llength $data] data loads on ${prefix}_data:\
+      [lmap iterm $data { $iterm getName }]"
+  }
   set sinks [llength $loads]
   set current $loads
   set level 0

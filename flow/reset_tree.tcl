@@ -108,10 +108,20 @@ proc twrx_build_reset_tree {net_name leaf_master upper_master root_master} {
   # on eco-20 the core reset reached u_core/u_ring/u_core_ready_sync 4.88 ns after the edge (setup -0.251 ns
   # at slow), through a root 700 um away, though the synchronizer stands 90 um from the reset synchronizer.
   # Every pin other than a register's RESET_B is therefore driven through a buf_8 beside the net's driver.
+  # Antenna diodes stay with the reset pins that they sit beside. A net with no reset pin keeps its loads.
   set loads {}
   set data {}
   foreach iterm $all_loads {
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend loads $iterm } else { lappend data $iterm }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "RESET_B" || $master eq "sg13g2_antennanp"} {
+      lappend loads $iterm
+    } else {
+      lappend data $iterm
+    }
+  }
+  if {![llength $loads]} {
+    puts "Reset tree $net_name: no reset pins, [llength $data] loads kept on the net"
+    return
   }
   if {[llength $data]} {
     set driver ""

@@ -60,6 +60,11 @@ First review
      - medium
      - ``A_DOUT`` of all seven SRAMs goes straight into a register in the wrapper, beside the macro. Each SRAM's clock arrives no later than its read-data register's.
      - placed slow-corner timing of every ``A_DOUT`` path in func and bist, recorded in runs/
+   * - R10
+     - Result SRAM far from its writer and reader. The plan puts the result SRAM at the west end of the north edge, while the engine that writes its records and the ring that reads them lie to the east. Every record word crosses most of the die, and signoff-17's worst setup path (-2.174 ns) ends at the SRAM's write-data register after six wire buffers.
+     - medium
+     - No change of position. With the SRAM against the keep-out's west side, pins facing south and a 40 um channel for the grid, the placed half perimeter of the result-to-engine nets grew from 40,720 to 53,076 um and that of the result-to-ring nets fell from 30,680 to 28,076 um, so the plan's position stays. The long record nets are driven through buffers beside their drivers in the ECO instead.
+     - placement trial ``trial18`` against route-17 (runs/run-18.rst); routed timing of signoff-20, whose worst reported setup paths are a reset release and register-file paths, none of them a record path
 
 Two further points were accepted as notes. A context's NCO is written only in its own phase, so the carrier loop latency moves in steps of three cycles; with the lane pipeline the bound is met with the new words in force from the sixth sample after the dump. The ADC data pads need about 2 ns of hold padding at the fast corner, since the data may change right at the edge; the flow puts delay cells after them until hold is met (six on each pad in run-14).
 

@@ -21,15 +21,17 @@ picture-layout:
 	$(PYTHON) scripts/heat_map.py repack $(PICTURES_BUILD)/layout_raw.png $(PICTURES_DIR)/layout.png \
 	  --note "$(PICTURE_ODB)"
 
-# The sign-off drop check's voltage files when they exist, else a drop of our own at activity 0.5
+# The sign-off drop check's voltage files when they exist, scaled from the virus run's power to 1.25 times it
+# against the specification's 24 mV, else a drop of our own at activity 0.5
 picture-ir:
 	mkdir -p $(PICTURES_BUILD)/ir $(PICTURES_DIR)
 	if [ -f $(SIGNOFF_IR)/VDD.voltage.csv ]; then \
 	  IR_OUTLINE_ONLY=1 IR_ODB=$(IR_ODB) IR_DIR=$(PICTURES_BUILD)/ir $(OPENROAD_PICTURE) scripts/ir_map.tcl \
 	    > $(PICTURES_BUILD)/ir/ir_map.log && \
-	  $(PYTHON) scripts/heat_map.py ir --outline $(PICTURES_BUILD)/ir/outline.csv --limit-mv 19.2 \
-	    --vdd $(SIGNOFF_IR)/VDD.voltage.csv --vss $(SIGNOFF_IR)/VSS.voltage.csv \
-	    --note "sign-off drop check on $(notdir $(IR_ODB))" -o $(PICTURES_DIR)/ir_map.png; \
+	  $(PYTHON) scripts/heat_map.py ir --outline $(PICTURES_BUILD)/ir/outline.csv --limit-mv 24 --scale 1.25 \
+	    --vdd $(SIGNOFF_IR)/VDD.voltage.csv --vss $(SIGNOFF_IR)/VSS.voltage.csv --report $(SIGNOFF_IR)/../report.json \
+	    --note "sign-off drop check on $(notdir $(IR_ODB)), scaled to 1.25 times the virus run's power" \
+	    -o $(PICTURES_DIR)/ir_map.png > $(PICTURES_BUILD)/ir/ir_map.txt && cat $(PICTURES_BUILD)/ir/ir_map.txt; \
 	else \
 	  IR_ODB=$(IR_ODB) IR_DIR=$(PICTURES_BUILD)/ir $(OPENROAD_PICTURE) scripts/ir_map.tcl \
 	    > $(PICTURES_BUILD)/ir/ir_map.log && \

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import struct
 import sys
@@ -240,12 +241,12 @@ def read_voltages(path):
     return points
 
 
-def tile_drops(points, reference, sign, die, macros, tile):
+def tile_drops(points, reference, sign, die, macros, tile, scale):
     """Worst drop in mV per tile, and per macro from its own supply pins."""
     macro_names = {name for name, _ in macros}
     tiles, macro_drop, worst = {}, {}, None
     for name, x, y, voltage in points:
-        drop = sign * (reference - voltage) * 1000.0
+        drop = sign * (reference - voltage) * 1000.0 * scale
         if worst is None or drop > worst[0]:
             worst = (drop, name, x, y)
         if name in macro_names:
@@ -261,7 +262,8 @@ def draw_ir(args):
     nets = [("VDD", args.vdd, args.supply, 1.0), ("VSS", args.vss, 0.0, -1.0)]
     maps = []
     for net, path, reference, sign in nets:
-        tiles, macro_drop, worst = tile_drops(read_voltages(path), reference, sign, die, macros, args.tile)
+        tiles, macro_drop, worst = tile_drops(read_voltages(path), reference, sign, die, macros, args.tile,
+                                              args.scale)
         maps.append((net, tiles, macro_drop, worst))
         rail = "drop" if net == "VDD" else "rise"
         print(f"{net} worst {rail} {worst[0]:.2f} mV at ({worst[2]:.1f}, {worst[3]:.1f}) um"
@@ -273,7 +275,7 @@ def draw_ir(args):
     step = nice_step(high, 5) if high > 0 else 1.0
     high = step * math.ceil(high / step)
 
-    canvas, places = layout_canvas(2, 1, args.panel, 20, 30, 140)
+    canvas, places = layout_canvas(2, 1, args.panel, 20, 30, 180)
     for (net, tiles, macro_drop, worst), (left, top) in zip(maps, places):
         panel = Panel(canvas, left, top, args.panel, die)
         panel.fill_box(die, NO_DATA)
@@ -292,7 +294,25 @@ def draw_ir(args):
     draw_colour_bar(canvas, 40, bottom + 50, canvas.width - 200, 0.0, high, "mV", args.limit_mv, label)
     draw_length_bar(canvas, Panel(canvas, 0, 0, args.panel, die), 40, bottom + 104)
     canvas.text(40, bottom + 124, args.note or "")
+    if args.report:
+        for index, line in enumerate(power_shares(args.report, args.scale)):
+            print(line)
+            canvas.text(40, bottom + 144 + 18 * index, line)
     canvas.write_png(args.output, args.note)
+
+
+# Power behind the map
+# The drop of a resistive grid scales with its currents, so a drop computed at the workload's power is scaled
+# to 1.25 times that power by the same factor.
+def power_shares(path, scale):
+    with open(path) as stream:
+        figures = json.load(stream).get("figures", {})
+    try:
+        total, clock, macros = (float(figures[name]) for name in ("power_mw", "clock_power_mw", "macro_power_mw"))
+    except (KeyError, TypeError, ValueError):
+        raise MapError(f"{path} lacks power_mw, clock_power_mw or macro_power_mw")
+    return [f"power {total:.1f} mW x {scale:g} = {total * scale:.1f} mW",
+            f"SRAMs {macros:.2f} mW ({100 * macros / total:.1f}%), clock tree {clock:.1f} mW ({100 * clock / total:.1f}%)"]
 
 
 # Congestion map
@@ -476,6 +496,8 @@ def main():
     ir.add_argument("--limit-mv", type=float, help="drop limit per rail in mV, marked on the scale")
     ir.add_argument("--tile", type=float, default=20.0, help="tile side in um")
     ir.add_argument("--panel", type=int, default=430, help="panel side in pixels")
+    ir.add_argument("--scale", type=float, default=1.0, help="factor on every drop (power over the files' power)")
+    ir.add_argument("--report", help="sign-off report.json whose power figures are printed under the map")
     ir.add_argument("--note", help="line of small text under the scale")
     ir.add_argument("-o", "--output", required=True)
     ir.set_defaults(run=draw_ir)

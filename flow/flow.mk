@@ -152,19 +152,25 @@ place-report: place
 	  REPORT_MODE=$$mode PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$$mode.rpt || exit 1; \
 	done
 
-# Hand-off views of the signed-off layout (LAYOUT_RESULTS): GDS, LEF, Liberty for each corner, netlist, SPEF and
-# the mode SDCs
+# Hand-off views of the signed-off layout (LAYOUT_RESULTS): GDS, LEF, Liberty for each corner, netlist, the
+# sign-off run's SPEF for each corner, the mode SDCs and the derated timing report of the last 'make signoff'
+# Each corner's Liberty is written in a session of its own: with several corners loaded, the fast view gets the
+# slow corner's clock-to-output.
 VIEWS_DIR = build/views
 .PHONY: views
 views: eco-gds
 	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  FLOW_RESULTS=$(LAYOUT_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/write_views.tcl \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "views: no $$corner SPEF, run make signoff"; exit 1; }; \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS_DIR)/twrx_chip_$$corner.spef; \
+	  FLOW_RESULTS=$(LAYOUT_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$${corner%%_*} \
+	    VIEW_SPEF=$(VIEWS_DIR)/twrx_chip_$$corner.spef $(OPENROAD) flow/write_views.tcl \
 	    > $(VIEWS_DIR)/views_$$corner.log || exit 1; \
 	done
 	cp $(LAYOUT_RESULTS)/twrx_chip.gds $(VIEWS_DIR)/twrx_chip.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/twrx_chip.v
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/twrx_chip.spef
 	cp constraints/twrx_func.sdc constraints/twrx_shift.sdc constraints/twrx_bist.sdc constraints/twrx_common.sdc \
 	  constraints/twrx_synchronizers.sdc $(VIEWS_DIR)/
+	test -s build/derate/derated_timing.rpt || { echo "views: no derated timing report, run make signoff"; exit 1; }
+	cp build/derate/derated_timing.rpt $(VIEWS_DIR)/twrx_chip_derated_timing.rpt
 

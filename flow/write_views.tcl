@@ -18,7 +18,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $::env(VIEW_SPEF)
 read_sdc constraints/twrx_func.sdc
 set_propagated_clock [all_clocks]
 

@@ -153,7 +153,8 @@ place-report: place
 	done
 
 # Hand-off views of the signed-off layout (LAYOUT_RESULTS): GDS, LEF, Liberty for each corner, netlist, the
-# sign-off run's SPEF for each corner, the mode SDCs and the derated timing report of the last 'make signoff'
+# sign-off run's SPEF for each corner, the mode SDCs, and the derated timing of the last 'make signoff' (summary,
+# worst paths of each mode and corner, and each clock cell's drop and derates)
 # Each corner's Liberty is written in a session of its own: with several corners loaded, the fast view gets the
 # slow corner's clock-to-output.
 VIEWS_DIR = build/views
@@ -172,5 +173,7 @@ views: eco-gds
 	cp constraints/twrx_func.sdc constraints/twrx_shift.sdc constraints/twrx_bist.sdc constraints/twrx_common.sdc \
 	  constraints/twrx_synchronizers.sdc $(VIEWS_DIR)/
 	test -s build/derate/derated_timing.rpt || { echo "views: no derated timing report, run make signoff"; exit 1; }
+	mkdir -p $(VIEWS_DIR)/derated
 	cp build/derate/derated_timing.rpt $(VIEWS_DIR)/twrx_chip_derated_timing.rpt
+	cp build/derate/final/*.log build/derate/final/*.derates $(VIEWS_DIR)/derated/
 

@@ -211,8 +211,9 @@ proc split_clock_driver {inst} {
 # net drives. Where such a net is long, the register sees a slow edge: on route-16, u_core/u_engine/product_q[30]
 # sat 230 um from its driver on a 0.38 pF net and saw 0.55 ns at the slow corner and 0.47 ns at the typical one,
 # against sign-off's clock slew limit of 0.15 ns there. A register whose clock pin sees more than the threshold
-# at the slow corner moves to the nearest leaf net that the same net feeds, if that leaf has fewer than eight
-# loads; it is then clocked one buffer later, as its neighbours are, and the repair that follows sees it so.
+# at the slow corner moves to the nearest leaf net within 100 um that the same net feeds, if that leaf has fewer
+# than eight loads, or else gets a leaf buffer of its own. It is then clocked one buffer later, as its
+# neighbours are, and the repair that follows sees it so.
 proc twrx_leaf_net {iterm} {
   set net [[[$iterm getInst] findITerm X] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return "" }
@@ -233,17 +234,19 @@ proc twrx_move_stray_clock_sinks {threshold} {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaves {}
     set sinks {}
+    set upper 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       if {[string match sg13g2_buf_* $master]} {
+        set upper 1
         set leaf [twrx_leaf_net $iterm]
         if {$leaf ne ""} { lappend leaves [list $iterm $leaf] }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp* $master]} {
         lappend sinks $iterm
       }
     }
-    if {![llength $sinks] || ![llength $leaves]} continue
+    if {![llength $sinks] || !$upper} continue
     foreach sink $sinks {
       set name [string map {\\ ""} "[[$sink getInst] getName]/CLK"]
       set slew [get_property [get_pins $name] slew_max]
@@ -255,11 +258,12 @@ proc twrx_move_stray_clock_sinks {threshold} {
         if {[twrx_leaf_net $buffer] eq ""} continue
         lassign [$buffer getAvgXY] found bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance > 100000} continue
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf_net] }
       }
       if {$best eq ""} {
-        # No leaf with room: the sink gets a leaf buffer of its own beside it, so that it is clocked one
-        # buffer later, as its neighbours are.
+        # No leaf with room within 100 um: the sink gets a leaf buffer of its own beside it, so that it is
+        # clocked one buffer later, as its neighbours are.
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] \
           eco_clock_leaf_$::stage\_$stayed]
         set leaf_net [odb::dbNet_create $::block eco_clock_leaf_$::stage\_$stayed]
@@ -461,10 +465,10 @@ foreach inst [$block getInsts] {
   incr clones [split_clock_driver $inst]
 }
 puts "ECO $stage: $clones clock buffer clones"
-# Sign-off judges clock slew at the typical corner against 0.15 ns, and on eco-20 a sink that read under 0.16 ns
-# at slow on this stage's extraction read 0.160 ns at typical there (u_core/u_engine/product_q[29]): the
-# threshold is 0.12 ns at slow.
-lassign [twrx_move_stray_clock_sinks 0.12] moved stayed
+# Sign-off judges clock slew at the typical corner against 0.15 ns. On eco-20 a register 230 um from its driver on
+# a net whose three leaves were full was passed over, and read 0.160 ns at typical there
+# (u_core/u_engine/product_q[29]). Every register on an upper-level net is therefore moved.
+lassign [twrx_move_stray_clock_sinks 0.0] moved stayed
 puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed on leaf buffers of their own"
 
 set index 0

@@ -211,7 +211,7 @@ proc split_clock_driver {inst} {
 # net drives. Where such a net is long, the register sees a slow edge: on route-16, u_core/u_engine/product_q[30]
 # sat 230 um from its driver on a 0.38 pF net and saw 0.55 ns at the slow corner and 0.47 ns at the typical one,
 # against sign-off's clock slew limit of 0.15 ns there. A register whose clock pin sees more than the threshold
-# at the slow corner moves to the nearest leaf net within 100 um that the same net feeds, if that leaf has fewer
+# at the slow corner, or lies farther than the reach from the net's driver, moves to the nearest leaf net within 100 um that the same net feeds, if that leaf has fewer
 # than eight loads, or else gets a leaf buffer of its own. It is then clocked one buffer later, as its
 # neighbours are, and the repair that follows sees it so.
 proc twrx_leaf_net {iterm} {
@@ -227,7 +227,7 @@ proc twrx_leaf_net {iterm} {
   return $net
 }
 
-proc twrx_move_stray_clock_sinks {threshold} {
+proc twrx_move_stray_clock_sinks {threshold reach} {
   set moved 0
   set stayed 0
   foreach net [$::block getNets] {
@@ -247,11 +247,16 @@ proc twrx_move_stray_clock_sinks {threshold} {
       }
     }
     if {![llength $sinks] || !$upper} continue
+    set driver_xy ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver_xy [lrange [$iterm getAvgXY] 1 2] }
+    }
     foreach sink $sinks {
       set name [string map {\\ ""} "[[$sink getInst] getName]/CLK"]
       set slew [get_property [get_pins $name] slew_max]
-      if {$slew <= $threshold} continue
       lassign [$sink getAvgXY] found x y
+      set span [expr {$driver_xy eq "" ? 0 : abs([lindex $driver_xy 0] - $x) + abs([lindex $driver_xy 1] - $y)}]
+      if {$slew <= $threshold && $span <= $reach} continue
       set best ""
       foreach leaf $leaves {
         lassign $leaf buffer leaf_net
@@ -467,8 +472,9 @@ foreach inst [$block getInsts] {
 puts "ECO $stage: $clones clock buffer clones"
 # Sign-off judges clock slew at the typical corner against 0.15 ns. On eco-20 a register 230 um from its driver on
 # a net whose three leaves were full was passed over, and read 0.160 ns at typical there
-# (u_core/u_engine/product_q[29]). Every register on an upper-level net is therefore moved.
-lassign [twrx_move_stray_clock_sinks 0.0] moved stayed
+# (u_core/u_engine/product_q[29]). A register on an upper-level net also moves when it lies more than 100 um
+# from the net's driver, whatever its slew here.
+lassign [twrx_move_stray_clock_sinks 0.12 100000] moved stayed
 puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed on leaf buffers of their own"
 
 set index 0

@@ -73,8 +73,10 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 # whole sign-off from a clean checkout: the die to GDS, the sign-off command, then our own checks on its output
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a change that moves them.
+SIGNOFF_FLAGS ?=
 signoff: eco-gds
-	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:

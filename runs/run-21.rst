@@ -1,0 +1,55 @@
+run-21: the last misses of eco-20 fixed in the ECO, and the sign-off run on its layout
+========================================================================================
+
+route-17 stays the routed database. signoff-20 (the whole ``make signoff`` of dd8fab0 on eco-20) ended after
+the last session had closed: DRC passed on every deck, and the verdict was SIGNOFF FAIL on three open items
+and the record. We read the paths behind each of them on signoff-20's reports, changed the ECO stage, and ran
+it again from route-17 (eco-21, three rounds) before the next whole run (signoff-21).
+
+What signoff-20 left, and why
+-----------------------------
+
+- Setup, -0.251 ns at slow in func and bist. The worst path is the core reset's release into the ring's ready
+  synchronizer, which is held to the synchronizers' 5 ns bound::
+
+      u_core/u_core_reset_sync/_08_/Y (sg13g2_nand2_2)       2.417
+      u_core_core_rst_n_tree_root/X (sg13g2_buf_16)          2.886
+      u_core_core_rst_n_tree_3_2/X (sg13g2_buf_8)            3.543
+      u_core_core_rst_n_tree_2_17/X (sg13g2_buf_8)           4.293
+      u_core_core_rst_n_tree_1_79/X (sg13g2_buf_8)           4.602
+      u_core_core_rst_n_tree_0_632/X (sg13g2_buf_4)          4.874
+      u_core/u_ring/u_core_ready_sync/stage1$_DFF_PN0_/D     4.884   slack -0.251
+
+  The synchronizer stands 90 um from the reset synchronizer's gate, at (682, 1725) um, but its D pin was one
+  of the 14,222 loads of the core reset tree, so it saw the whole tree through a root placed at the loads'
+  centre, (1259, 1404) um. The ECO never saw the path: it read the flow's constraints, in which the bound
+  between domains is 8 ns, and not the synchronizers' 5 ns bounds, which name flop pins that exist only once
+  scan is in.
+- Setup, -0.132 ns on 11 register-file paths in u_regs, such as ``access_address[6]`` to
+  ``read_data_q[8]``: a nand3_1 (``u_core/u_regs/_09886_``) drove 145 fF with 2.0 ns of slew and took
+  2.07 ns. It was within the load and slew limits, so the ECO's long-net rule did not take it, and repair had
+  met the path on estimates (+0.101 ns) before routing.
+- Load, 606 fF on ``fanout18765/X`` against 600 fF: a net over the limit only after the second round's
+  routing.
+- Clock slew, 159.77 ps at typical against 150 ps on ``u_core/u_engine/product_q[29]/CLK``. The register hangs
+  on the upper-level net ``clknet_8_249__leaf_core_clk_regs``, 230 um from its driver, beside three leaf
+  buffers. All three leaves had eight loads, and the ECO's stray-sink pass skipped any net without a leaf with
+  room, so it never looked at the register.
+- Record: the figures in runs/signoff.csv were signoff-17's, so setup, hold and the count of excepted
+  endpoints differed from them by more than the 2% allowed.
+
+Changes
+-------
+
+- The ECO reads the synchronizers' bounds after the flow's constraints (flow/eco.tcl).
+- A reset net's loads other than register reset pins (the D pins of the ring's and the ADC interface's ready
+  synchronizers, and a hold buffer on the sample-path reset) are taken out of its tree and driven by a buf_8 beside the net's driver
+  (flow/reset_tree.tcl). Antenna diodes stay with the reset pins, and a reset net with no reset pin keeps its
+  loads.
+- A driver whose output slew exceeds 0.6 ns at slow on a path with less than 0.15 ns of slack is buffered as
+  the long-net drivers are, with a buf_8 beside it (flow/eco.tcl).
+- Every register on an upper-level clock net moves to a leaf within 100 um that has room, or gets a
+  buf_16 leaf of its own beside it.
+- Three rounds instead of two, at 12 threads.
+- runs/signoff.csv is renewed with ``signoff run --only slack,exceptions --record`` on eco-21, beside the
+  whole run.

@@ -53,3 +53,63 @@ Changes
 - Three rounds instead of two, at 12 threads.
 - runs/signoff.csv is renewed with ``signoff run --only slack,exceptions --record`` on eco-21, beside the
   whole run.
+
+Two starts of eco-21 were stopped in their first round and are not counted: the first ended on a division by
+zero in the reset trees (``fifo_read_rst_n`` has no reset pin, so its tree had no loads), and the second moved
+546 registers off upper-level clock nets, most of them within a few microns of their drivers at 30 to 50 ps,
+which was far more than the fault called for. The rule that ran moves a register when its slew exceeds
+0.12 ns at slow or it lies over 100 um from the net's driver: 40 registers on route-17, among them
+``product_q[29]`` at 0.207 ns.
+
+eco-21: three ECO rounds on route-17
+------------------------------------
+
+``make eco-gds`` of 0684a47's ECO (three rounds, 12 threads), 1 h 5 min from route-17 to the filled GDS. Each
+row is the stage's own measurement, on its own extraction at slow and fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup slow (TNS)
+     - hold slow / fast
+     - recovery
+     - slew / load pins
+     - buffered drivers, clock sinks moved
+     - cells changed, nets rerouted
+     - antenna diodes
+   * - 0 (route-17)
+     - -2.174 ns (-140.5)
+     - -0.070 / -0.074 ns
+     - -0.224 ns
+     - 14 / 35
+     -
+     -
+     -
+   * - 1
+     - -0.727 ns (-9.08)
+     - +0.089 / +0.069 ns
+     - met
+     - 0 / 6
+     - 266 (36 over a limit, 235 slow), 40
+     - 2,880, 3,359
+     - 41 + 1
+   * - 2
+     - -0.028 ns (-0.04)
+     - +0.087 / +0.080 ns
+     - met
+     - 0 / 0
+     - 28 (6 over a limit, 23 slow), 0
+     - 64, 125
+     - 2
+   * - 3
+     - +0.092 ns (0)
+     - +0.087 / +0.080 ns
+     - met
+     - 0 / 0
+     - 0, 0
+     - 6, 20
+     - none needed
+
+Every round routed with no violation, and no antenna violation was left. eco-20, with two rounds and without
+these changes, ended at -0.132 ns on the same measurement, with one load pin over the limit.

@@ -64,7 +64,7 @@ which was far more than the fault called for. The rule that ran moves a register
 eco-21: three ECO rounds on route-17
 ------------------------------------
 
-``make eco-gds`` of 0684a47's ECO (three rounds, 12 threads), 1 h 5 min from route-17 to the filled GDS. Each
+``make eco-gds`` of 1dd4232's ECO (three rounds, 12 threads), 1 h 5 min from route-17 to the filled GDS. Each
 row is the stage's own measurement, on its own extraction at slow and fast.
 
 .. list-table::

@@ -42,4 +42,4 @@ eco-19,2026-12-23,dd8fab0,eco,-0.800,-1.8,0.078,,0,4545083,,,trial third round o
 trial18,2026-12-23,uncommitted,cts,-0.33,-4.9,0.05,,,4545083,,,result SRAM against the keep-out's west side (40 um channel) and reset trees at placement; placement half perimeter of result-to-engine nets 53076 um against 40720 (route-17), to the ring 28076 against 30680, so not kept; global route with long-net repair stopped with EST-0104
 eco-20,2026-12-23,dd8fab0,eco,-0.132,-0.66,0.079,,0,4545083,,,two ECO rounds on route-17 with long-net drivers buffered on the extraction (36 in round 1) and reset trees: round 1 -0.818 ns, round 2 -0.132 ns; hold met; 0 slew and 1 load pin; no antenna or routing violation
 signoff-20,2026-12-23,dd8fab0,signoff,-0.251,-0.91,,0,,4545083,,,whole make signoff of dd8fab0 on eco-20; DRC still running at landing so no verdict; setup -0.251 ns (12 endpoints; core reset release into the ring's ready synchronizer); hold and recovery met; 1 pin over its load limit (606 fF); clock slew 159.77 ps on 1 pin; lvs gatesim ir power antenna mutants pass; skew 1.197 ns; insertion 3.071; SRAMs ahead by 0.370 ns or more
-eco-21,2026-12-23,0684a47,eco,0.092,0.0,0.080,,0,4545083,,,three ECO rounds on route-17 with the synchronizers' bounds read; ready synchronizers off the reset trees; slow drivers on near-critical paths buffered (266 in round 1); 40 registers moved off upper-level clock nets: round 1 -0.727 ns, round 2 -0.028 ns, round 3 +0.092 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation
+eco-21,2026-12-23,1dd4232,eco,0.092,0.0,0.080,,0,4545083,,,three ECO rounds on route-17 with the synchronizers' bounds read; ready synchronizers off the reset trees; slow drivers on near-critical paths buffered (266 in round 1); 40 registers moved off upper-level clock nets: round 1 -0.727 ns, round 2 -0.028 ns, round 3 +0.092 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation

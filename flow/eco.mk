@@ -11,7 +11,7 @@
 # parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
-ECO_ROUNDS = 3
+ECO_ROUNDS = 4
 ECO_THREADS = 12
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
@@ -35,7 +35,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	input=$(abspath $(FLOW_RESULTS))/6_final.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_STAGE=$$round ECO_INPUT=$$input \
-	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) ECO_OUTPUT=$(abspath $(ECO_RESULTS))/eco_$$round.odb || exit 1; \
+	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) ECO_LAST=$(ECO_ROUNDS) \
+	    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/eco_$$round.odb || exit 1; \
 	  input=$(abspath $(ECO_RESULTS))/eco_$$round.odb; \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$${round}_measure ECO_STAGE=$$round ECO_INPUT=$$input ECO_OUTPUT= \
 	    || exit 1; \

@@ -1,9 +1,10 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
 # It is the last stage of the chain: 'make signoff', the views, the pictures and the netlist simulations read its
-# layout (LAYOUT_RESULTS). Two rounds on route-17 (eco-18) took setup from -2.174 to -0.711 ns on the stage's
-# own extraction, met hold and recovery (the reset nets become trees in the first round), and ended with no
-# antenna violation and no routing violation (runs/run-18.rst).
+# layout (LAYOUT_RESULTS). The reset nets become trees in the first round. Three rounds on route-17 (eco-21) took
+# setup from -2.174 to +0.092 ns on the stage's own extraction, met hold and recovery, and ended with no pin over
+# the slew or load limit and no antenna or routing violation; sign-off then read -0.025 ns on three register-file
+# paths, so a fourth round repairs to a larger margin (runs/run-21.rst).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.

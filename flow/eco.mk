@@ -4,7 +4,7 @@
 # layout (LAYOUT_RESULTS). The reset nets become trees in the first round. Three rounds on route-17 (eco-21) took
 # setup from -2.174 to +0.092 ns on the stage's own extraction, met hold and recovery, and ended with no pin over
 # the slew or load limit and no antenna or routing violation; sign-off then read -0.025 ns on three register-file
-# paths, so a fourth round repairs to a larger margin (runs/run-21.rst).
+# paths, so the fourth and fifth rounds repair to a larger margin (runs/run-21.rst).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -12,7 +12,7 @@
 # parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
-ECO_ROUNDS = 4
+ECO_ROUNDS = 5
 ECO_THREADS = 12
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
@@ -36,7 +36,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	input=$(abspath $(FLOW_RESULTS))/6_final.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_STAGE=$$round ECO_INPUT=$$input \
-	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) ECO_LAST=$(ECO_ROUNDS) \
+	    ECO_PARASITICS=$(ECO_OBJECTS)/eco_$$((round - 1)) \
 	    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/eco_$$round.odb || exit 1; \
 	  input=$(abspath $(ECO_RESULTS))/eco_$$round.odb; \
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$${round}_measure ECO_STAGE=$$round ECO_INPUT=$$input ECO_OUTPUT= \

@@ -507,9 +507,10 @@ puts "ECO $stage estimate:[slack_summary]"
 # Buffer removal is left out: on route-16 the round stopped with GRT-0703 (no segment of the routing connects to
 # the pin position) just after repair had removed its first two buffers, whose nets the global router then
 # had to join; without buffer removal the same round repaired setup and hold on its estimates.
-# The last round repairs to 0.25 ns: sign-off's extraction read the register-file paths 0.117 ns worse than
-# this stage's after eco-21's third round (u_core/u_regs/config_code_freq[266], +0.092 here, -0.025 there).
-set setup_margin [expr {$stage == $::env(ECO_LAST) ? 0.25 : 0.1}]
+# From the fourth round on, setup is repaired to 0.25 ns: sign-off's extraction read the register-file paths
+# 0.117 ns worse than this stage's after eco-21's third round (u_core/u_regs/config_code_freq[266], +0.092 here,
+# -0.025 there).
+set setup_margin [expr {$stage >= 4 ? 0.25 : 0.1}]
 repair_timing_placed -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 puts "ECO $stage repair_timing -setup: [elapsed]"
 puts "ECO $stage estimate:[slack_summary]"

@@ -113,3 +113,42 @@ row is the stage's own measurement, on its own extraction at slow and fast.
 
 Every round routed with no violation, and no antenna violation was left. eco-20, with two rounds and without
 these changes, ended at -0.132 ns on the same measurement, with one load pin over the limit.
+
+signoff-21: the whole run on eco-21, stopped
+--------------------------------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` of 0684a47 on eco-21. Once its timing had shown the remaining
+miss, we stopped it after about an hour, so that the next layout could be signed off in the same session;
+gatesim, mutants and drc had not ended, and no verdict was written. These items had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff-20 (eco-20)
+     - signoff-21 (eco-21)
+   * - slack
+     - fail: setup -0.251 ns at slow in func and bist, 12 endpoints
+     - fail: setup -0.025 ns at slow in func and bist, 3 endpoints, 0.057 ns in all; hold and recovery met
+   * - electrical
+     - fail: 1 pin over its load limit (606 fF)
+     - pass, 28 of 28
+   * - clocks
+     - fail: clock slew 159.77 ps at typical on product_q[29]
+     - pass, 27 of 27
+   * - routing
+     - open on the tool: row (top_layer counts the bond pads' ports)
+     - the same, with signoff 1.6d
+   * - lvs, ir, power, antenna, equiv, rtl, crossings, constraints, macros
+     - pass
+     - pass
+
+The three misses are register-file writes in u_regs, such as ``access_data[0]`` to
+``config_code_freq[266]``, a path of 24 cells through fanout trees of buf_1 and buf_2::
+
+      u_core/u_regs/fanout1412/X (sg13g2_buf_2)    152.99 fF   slew 0.489   0.734 ns
+      u_core/u_regs/fanout1410/X (sg13g2_buf_1)     73.27 fF   slew 0.468   0.577 ns
+      u_core/u_regs/config_code_freq[266]$_DFFE_PN0P_/D                     slack -0.025
+
+The ECO's own measurement had put it at +0.092 ns, so sign-off's extraction reads such paths about 0.12 ns
+slower than the stage's. The rounds from the fourth on repair setup to 0.25 ns instead of 0.1 ns.

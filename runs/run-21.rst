@@ -118,8 +118,8 @@ signoff-21: the whole run on eco-21, stopped
 --------------------------------------------
 
 ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` of 0684a47 on eco-21. Once its timing had shown the remaining
-miss, we stopped it after about an hour, so that the next layout could be signed off in the same session;
-gatesim, mutants and drc had not ended, and no verdict was written. These items had ended:
+miss, we stopped it after 70 minutes, so that the next layout could be signed off in the same session;
+mutants and drc had not ended, and no verdict was written. These items had ended:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ gatesim, mutants and drc had not ended, and no verdict was written. These items 
    * - routing
      - open on the tool: row (top_layer counts the bond pads' ports)
      - the same, with signoff 1.6d
-   * - lvs, ir, power, antenna, equiv, rtl, crossings, constraints, macros
+   * - lvs, gatesim (24 of 24), ir, power, antenna, equiv, rtl, crossings, constraints, macros
      - pass
      - pass
 

@@ -152,3 +152,47 @@ The three misses are register-file writes in u_regs, such as ``access_data[0]`` 
 
 The ECO's own measurement had put it at +0.092 ns, so sign-off's extraction reads such paths about 0.12 ns
 slower than the stage's. The rounds from the fourth on repair setup to 0.25 ns instead of 0.1 ns.
+
+eco-22: rounds four and five
+----------------------------
+
+The ECO chain now has five rounds, with setup repaired to 0.25 ns from the fourth on. The first three rounds are
+eco-21's: their script and settings are unchanged, and at a fixed thread count a round repeats exactly, so the
+fourth and fifth rounds were run on eco-21's third-round database and its extraction, by the chain's own session
+command, and the stage's stamps were then written as make writes them. A clean ``make signoff`` runs all five
+rounds from route-17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup slow (TNS)
+     - hold slow / fast
+     - slew / load pins
+     - buffered drivers
+     - cells changed, nets rerouted
+     - antenna diodes
+   * - 3 (eco-21)
+     - +0.092 ns (0)
+     - +0.087 / +0.080 ns
+     - 0 / 0
+     - 0
+     - 6, 20
+     - none needed
+   * - 4
+     - +0.201 ns (0)
+     - +0.087 / +0.081 ns
+     - 0 / 1 (``u_core/u_regs/_11518_/Y`` at its 300 fF limit)
+     - 1 (slow)
+     - 23, 55
+     - 2
+   * - 5
+     - +0.254 ns (0)
+     - +0.086 / +0.081 ns
+     - 0 / 0
+     - 1 (over a limit)
+     - 7, 12
+     - none needed
+
+The fourth round's estimates had reached +0.254 ns with 23 cells changed, and its routing left one driver
+exactly at its load limit on the stage's extraction, which the fifth round drove through a buf_8.

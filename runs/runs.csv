@@ -43,3 +43,5 @@ trial18,2026-12-23,uncommitted,cts,-0.33,-4.9,0.05,,,4545083,,,result SRAM again
 eco-20,2026-12-23,dd8fab0,eco,-0.132,-0.66,0.079,,0,4545083,,,two ECO rounds on route-17 with long-net drivers buffered on the extraction (36 in round 1) and reset trees: round 1 -0.818 ns, round 2 -0.132 ns; hold met; 0 slew and 1 load pin; no antenna or routing violation
 signoff-20,2026-12-23,dd8fab0,signoff,-0.251,-0.91,,0,,4545083,,,whole make signoff of dd8fab0 on eco-20; DRC still running at landing so no verdict; setup -0.251 ns (12 endpoints; core reset release into the ring's ready synchronizer); hold and recovery met; 1 pin over its load limit (606 fF); clock slew 159.77 ps on 1 pin; lvs gatesim ir power antenna mutants pass; skew 1.197 ns; insertion 3.071; SRAMs ahead by 0.370 ns or more
 eco-21,2026-12-23,1dd4232,eco,0.092,0.0,0.080,,0,4545083,,,three ECO rounds on route-17 with the synchronizers' bounds read; ready synchronizers off the reset trees; slow drivers on near-critical paths buffered (266 in round 1); 40 registers moved off upper-level clock nets: round 1 -0.727 ns, round 2 -0.028 ns, round 3 +0.092 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation
+signoff-21,2026-12-23,0684a47,signoff,-0.025,-0.057,,,,4545083,,,whole make signoff on eco-21 stopped after 70 min (mutants and drc not ended; no verdict): setup -0.025 ns at slow in func and bist on 3 register-file endpoints; hold and recovery met; electrical and clocks pass; lvs gatesim ir power antenna equiv rtl crossings macros pass; routing open on the tool: row
+eco-22,2026-12-23,05ccc71,eco,0.254,0.0,0.081,,0,4545083,,,rounds 4 and 5 on eco-21's third round with setup repaired to 0.25 ns: round 4 +0.201 ns with one pin at its 300 fF limit, round 5 +0.254 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation

@@ -196,3 +196,49 @@ rounds from route-17.
 
 The fourth round's estimates had reached +0.254 ns with 23 cells changed, and its routing left one driver
 exactly at its load limit on the stage's extraction, which the fifth round drove through a buf_8.
+
+signoff-22: the whole run on eco-22
+-----------------------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` of fd04d70 on eco-22. The timing items ended after
+16 minutes, the DRC's extra rules take about three hours on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-20 (eco-20)
+     - signoff-22 (eco-22)
+   * - setup, slow, func and bist
+     - -0.251 ns, 12 endpoints
+     - +0.104 ns
+   * - setup, typical / fast
+     - +1.697 / +2.772 ns
+     - +2.568 / +3.391 ns
+   * - hold, slow / fast (worst mode)
+     - +0.112 / +0.076 ns
+     - +0.123 / +0.072 ns (shift)
+   * - pins over the slew / load limit
+     - 0 / 1
+     - 0 / 0
+   * - clock pins over 150 ps at typical
+     - 1
+     - 0
+   * - static drop, VDD / VSS
+     - 7.99 / 5.80 mV
+     - 8.02 / 5.82 mV
+   * - lvs, gatesim, mutants
+     - pass
+     - pass (26 of 26, 24 of 24)
+
+Our own checks on its output: core skew 1.200 / 0.877 / 0.683 ns at slow / typical / fast (missed, against
+0.6 ns), insertion at most 3.088 ns and SRAMs ahead of their read-data registers by 0.209 ns or more (met);
+current density at most 54.1% of 70% of the limit (Metal1); derated setup +0.100 ns and hold +0.071 ns with
+clock cells dropping up to 17.29 mV (met); the four-state reset check, the scan shift (4 x 3,634 flops), the
+pad list and signals on Metal1 to Metal5 (101,344 nets) pass, and each bad case fails.
+
+The worst setup path is again a register-file write into ``config_code_freq[266]``, now with 0.104 ns to spare
+(runs/signoff-22-paths.txt). Skew is the one own check still missed. It comes from the flow's tree, whose nets
+detour round the SRAM rows, and cannot be mended in the ECO; a band-trunk tree built on route-17's placement
+reached 0.270 / 0.270 / 0.289 ns with global routes (grt-21 on the branch cts-bands), and is the next routed
+database.

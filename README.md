@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is the routed die of run route-17 (flow of 4f3fcf7), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the sign-off drop check's IR map of signoff-17.
+The picture is the signed-off layout, eco-22 (route-17 of the flow of 4f3fcf7 and five ECO rounds of 05ccc71), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the IR map of signoff-22 at 1.25 times the virus power.
 
-**Status: not signed off.** The ECO stage is now the last stage of `make signoff`. The whole `make signoff` of dd8fab0 (signoff-20, runs/run-18.rst) on eco-20 (route-17 and two ECO rounds) read setup -0.251 ns at slow on 12 endpoints, hold and recovery met in every mode and corner, one pin over its load limit, clock slew 159.77 ps on one pin, and passed lvs, gatesim, antenna, ir (VDD 7.99 mV), power, equiv and mutants; its DRC had not ended when the session closed, so the run has no verdict line and the ECO layout's DRC is not known. Core skew is 1.197 ns against 0.6 ns. Every miss stands in signoff/pending; the routing top_layer row is a tool: row, and the own check signal-layers stands in for it.
+**Status: not signed off.** The whole `make signoff` of fd04d70 on eco-22 (signoff-22, runs/run-21.rst) met setup (+0.104 ns at slow), hold (+0.072 ns at fast), recovery, slew, load and clock slew in every mode and corner, and passed lvs, gatesim, mutants, ir, power and antenna. Its DRC was still running when this was written (see the run table). The routing top_layer item stays open as a tool: row, with the own check signal-layers in its place. Of our own checks, core skew is missed (1.200 ns at slow against 0.6 ns), and every other one passes. A band-trunk clock tree on the branch cts-bands reached 0.270 ns at global route and is the next routed database. Every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -20,26 +20,28 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults` included | signoff bench on da1557c |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | signoff mutants on da1557c |
 | coverage | 90% of lines and branches | passes | signoff coverage on da1557c |
-| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-17 gatesim |
-| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) on route-17 | signoff-17 |
+| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-22 gatesim on eco-22 |
+| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-22 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
-| setup and hold, routed, every mode and corner | met | missed: setup -2.174 ns (func and bist, slow, 583 endpoints, TNS -138 ns), hold -0.092 ns (fast, 16 endpoints; -0.070 ns slow), recovery -0.224 ns; shift setup met (+0.925 ns); signoff-16 had setup -1.837 ns on 2,124 endpoints and hold -0.212 ns | signoff-17 (98027e8, flow of 4f3fcf7) |
-| electrical rules | slew, capacitance, fanout | missed: 14 pins over the slew limit at slow (3.97 ns worst), 33 pins over 300 fF; fanout met (signoff-16: 24 and 84) | signoff-17 |
+| setup and hold, routed, every mode and corner | met | met: setup +0.104 ns (func and bist, slow), hold +0.072 ns (shift, fast), recovery and removal met; signoff-17 had setup -2.174 ns on 583 endpoints, signoff-20 -0.251 ns on 12 | signoff-22 (fd04d70, eco-22) |
+| electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit (signoff-17: 14 and 33 pins) | signoff-22 |
+| clock slew | 150 ps at the typical corner | met: no clock pin over (signoff-17: 5 pins, 511 ps) | signoff-22 |
 | global routing | no overflow | none; 9.16 m of wire | grt-17 (4f3fcf7) |
-| detailed routing, DRC of the router | clean | no violations and no antenna violations by the router's check, in 48 minutes at 14 threads; sign-off's antenna check passes | route-17, signoff-17 |
-| LVS | clean | passes, 26 of 26 items | signoff-17 lvs |
-| DRC of the kit's decks | clean | met on route-17: every rule item of the main, density and extra decks passes (route-16's 74 TopVia1 errors are gone); the check's pending-list item failed on a stale row, since removed; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-17 drc |
-| signals on Metal1 to Metal5 | no signal above Metal5 | no signal wire above Metal5; the 28 signal ports at the bond pads are on TopMetal2, which the configuration's rule counts | signoff-17; signoff/pending |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.207 ns at slow, 0.883 typical, 0.687 fast on extracted parasitics (route-16: 1.024 ns); insertion met: at most 3.076 ns | signoff-17 with clock_report.tcl |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead, by 0.383 ns at the least at slow (route-16 had two SRAMs 0.20 and 0.21 ns late) | signoff-17 with clock_report.tcl |
-| power | on the power-virus window | 137.8 mW (the sum of the power check's instance table) | signoff-17 power |
-| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 8.08 mV (0.67%), VSS 5.85 mV (0.49%) | signoff-17 ir |
-| DC current density | under 70% of the limit at 1.25 x | met: at most 51.1% of 70% of the limit (Metal1), every other layer under 18% | current_density.py on signoff-17 |
-| derated timing | met with each clock cell derated by its own drop | missed, following the timing misses (setup -2.176 ns, hold -0.066 ns at slow and -0.094 ns at fast); clock cells drop up to 17.41 mV | derated_timing.tcl on signoff-17 |
-| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on route-17 |
-| scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on route-17 |
-| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-17 |
-| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-17 |
+| detailed routing, DRC of the router | clean | route-17: no violations and no antenna violations by the router's check (48 minutes at 14 threads); each of the five ECO rounds routed with none, and sign-off's antenna check passes | route-17, eco-21, eco-22, signoff-22 |
+| LVS | clean | passes, 26 of 26 items | signoff-22 lvs |
+| DRC of the kit's decks | clean | eco-20: every rule item of the main, density and extra decks passes (signoff-20); eco-22: running in signoff-22; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-20 drc, signoff-22 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,344 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-22 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.200 ns at slow, 0.877 typical, 0.683 fast on extracted parasitics; insertion met: at most 3.088 ns; the band-trunk tree read 0.270 / 0.270 / 0.289 ns at global route (grt-21, branch cts-bands) | `make clock-report` on signoff-22 |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead, by 0.371 ns at the least at slow (0.209 ns at fast) | `make clock-report` on signoff-22 |
+| power | on the power-virus window | see the run table for signoff-22; signoff-20: 137.7 mW, of which 77.5 mW in the clock tree and 0.20 mW in the SRAMs (the kit's SRAM power tables) | signoff-20 power |
+| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 8.02 mV (0.67%) and VSS 5.82 mV at the virus power, so 10.02 and 7.27 mV at 1.25 times it | signoff-22 ir, runs/pictures/ir_map.png |
+| DC current density | under 70% of the limit at 1.25 x | met: at most 54.1% of 70% of the limit (Metal1), every other layer under 18% | `make current-density` on signoff-22 |
+| derated timing | met with each clock cell derated by its own drop | met: setup +0.100 ns and hold +0.071 ns with every clock cell derated by its drop at 1.25 times the virus power (up to 17.29 mV) | `make derated-timing` on signoff-22, runs/signoff-22-derated.txt |
+| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on eco-22 |
+| scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on eco-22 |
+| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-22 |
+| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-22 |
+| pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on eco-22 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 

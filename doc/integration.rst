@@ -228,9 +228,9 @@ Measured power, drop and current density
      - target
      - run
    * - power on the power-virus window
-     - 137.7 mW, of which 77.5 mW (56%) in the clock tree and 0.20 mW in the SRAMs
+     - 138.3 mW, of which 78.0 mW (56%) in the clock tree and 0.20 mW in the SRAMs
      -
-     - signoff-20 power, on eco-20
+     - signoff-22 power, on eco-22
    * - static drop at 1.25 times that power, VDD
      - 10.02 mV, at (762.7, 1750.1) um
      - 24 mV

@@ -242,3 +242,12 @@ The worst setup path is again a register-file write into ``config_code_freq[266]
 detour round the SRAM rows, and cannot be mended in the ECO; a band-trunk tree built on route-17's placement
 reached 0.270 / 0.270 / 0.289 ns with global routes (grt-21 on the branch cts-bands), and is the next routed
 database.
+
+The DRC passed on every deck after 3 h 49 min (the 892 Pad.fR markers of the kit's pads aside, which the
+check notes and does not count), and the run ended::
+
+    PASS  drc          3 of 3 items passed, 13740 s
+    SIGNOFF OPEN twrx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The record item is not applicable in a run with ``--record``, which wrote runs/signoff.csv; a plain
+``make signoff`` compares with it. Power on the virus window is 138.3 mW, 78.0 mW of it in the clock tree.

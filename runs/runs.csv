@@ -45,4 +45,4 @@ signoff-20,2026-12-23,dd8fab0,signoff,-0.251,-0.91,,0,,4545083,,,whole make sign
 eco-21,2026-12-23,1dd4232,eco,0.092,0.0,0.080,,0,4545083,,,three ECO rounds on route-17 with the synchronizers' bounds read; ready synchronizers off the reset trees; slow drivers on near-critical paths buffered (266 in round 1); 40 registers moved off upper-level clock nets: round 1 -0.727 ns, round 2 -0.028 ns, round 3 +0.092 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation
 signoff-21,2026-12-23,0684a47,signoff,-0.025,-0.057,,,,4545083,,,whole make signoff on eco-21 stopped after 70 min (mutants and drc not ended; no verdict): setup -0.025 ns at slow in func and bist on 3 register-file endpoints; hold and recovery met; electrical and clocks pass; lvs gatesim ir power antenna equiv rtl crossings macros pass; routing open on the tool: row
 eco-22,2026-12-23,05ccc71,eco,0.254,0.0,0.081,,0,4545083,,,rounds 4 and 5 on eco-21's third round with setup repaired to 0.25 ns: round 4 +0.201 ns with one pin at its 300 fF limit, round 5 +0.254 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation
-signoff-22,2026-12-23,fd04d70,signoff,0.104,0.0,0.072,0,,4545083,,,whole make signoff on eco-22 with --record: setup +0.104 ns (slow) and hold +0.072 ns (fast) in every mode; electrical and clocks pass; lvs gatesim mutants ir (VDD 8.02 mV) power antenna pass; routing open on the tool: row; own checks pass but skew (1.200 ns at slow)
+signoff-22,2026-12-23,fd04d70,signoff,0.104,0.0,0.072,0,0,4545083,,,SIGNOFF OPEN (routing tool: row only); whole make signoff on eco-22 with --record; drc passes on every deck: setup +0.104 ns (slow) and hold +0.072 ns (fast) in every mode; electrical and clocks pass; lvs gatesim mutants ir (VDD 8.02 mV) power antenna pass; routing open on the tool: row; own checks pass but skew (1.200 ns at slow)

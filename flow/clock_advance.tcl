@@ -49,52 +49,6 @@ proc twrx_drive_group {master buffer_name net_name net pins x y} {
   return $buffer
 }
 
-# SRAM clocks ahead of their read-data registers
-# The tree builder gives the SRAMs' clock pins about the same arrival as the registers around them, and the
-# registers that take an SRAM's read data may then see the clock first. Moved one buffer up the tree, each SRAM's
-# clock pins hung on a net that spans a whole macro cluster: on grt-15's estimates one such net carried 0.38 pF,
-# A_BIST_CLK of a history SRAM saw 0.97 ns of slew, and the SRAM's hold time on its address rose to 1.03 ns
-# (runs/run-16.rst). So both clock pins of each SRAM move two buffers up, and a buffer of their own, placed at
-# the pins, drives them: one buffer earlier than their leaf, with a short wire and a sharp edge.
-
-proc twrx_advance_sram_clocks {buffer_master} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set moved 0
-  set buffered 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins {}
-    foreach pin_name {A_CLK A_BIST_CLK} {
-      set pin [$inst findITerm $pin_name]
-      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-      incr moved [twrx_advance_clock_pin $pin 2]
-      lappend pins $pin
-    }
-    if {![llength $pins]} continue
-    # The pins share one net once moved, unless the tree gave them different leaves two levels up.
-    set nets {}
-    foreach pin $pins {
-      dict set nets [[$pin getNet] getName] [$pin getNet]
-    }
-    foreach {name net} $nets {
-      set group {}
-      foreach pin $pins {
-        if {[[$pin getNet] getName] eq $name} {
-          lappend group $pin
-        }
-      }
-      lassign [twrx_group_centre $group] x y
-      # The pins lie on the SRAM's bottom edge: the buffer stands just below it and is legalized later.
-      twrx_drive_group $master "[$inst getName]_clkbuf$buffered" "[$inst getName]_clk$buffered" $net $group \
-        [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] - 2000}]
-      incr buffered
-    }
-  }
-  global_connect
-  puts "SRAM clock: $moved pin levels moved up, $buffered local buffers ($buffer_master)"
-}
-
 # Test clocks through the clock muxes
 # In test mode each clock mux passes clk from a leaf of the core tree, and the ADC and ring trees behind it then
 # clock their registers up to 1.5 ns after the core registers, which scan shift and capture between the domains
@@ -236,7 +190,7 @@ proc twrx_trim_early_leaves {buffer_master spread} {
       }
     }
   }
-  # SRAM clock pins take no part: their nets are meant to be early (twrx_advance_sram_clocks).
+  # SRAM clock pins take no part: their nets are meant to be early (twrx_build_band_trunk in clock_bands.tcl).
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin_name {A_CLK A_BIST_CLK} {
@@ -293,8 +247,8 @@ proc twrx_trim_early_leaves {buffer_master spread} {
 }
 
 # SRAMs still late
-# Two buffers up the tree are not enough for an SRAM far from the clk pad: on route-16 the result SRAM, at the
-# core's north edge, was clocked 0.21 ns after its read-data registers at the slow corner. Once the tree's other
+# An SRAM's own branch can still come late: on route-16 the result SRAM, at the core's north edge, was clocked
+# 0.21 ns after its read-data registers at the slow corner, two buffers up its leaf. Once the tree's other
 # edits are made, each SRAM whose clock pins arrive less than the margin ahead of the earliest of its wrapper's
 # read_data registers has its own buffer's input moved one more buffer up the tree, at most max_levels times,
 # and never onto a net that already has fanout_limit loads. Placement estimates at this step read the SRAMs'
@@ -330,7 +284,7 @@ proc twrx_advance_late_srams {margin max_levels fanout_limit} {
       if {[string first "$wrapper/read_data\[" $name] == 0} { lappend captures $pin }
     }
     if {![llength $captures]} continue
-    # The SRAM's own buffer drives both clock pins (twrx_advance_sram_clocks).
+    # The SRAM's own buffer drives both clock pins (twrx_build_band_trunk in clock_bands.tcl).
     set driver ""
     foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

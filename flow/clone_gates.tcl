@@ -113,7 +113,7 @@ proc twrx_root_clock_nets {gate_master} {
     set master [$inst getMaster]
     if {[$master getName] eq $gate_master} {
       set pins [list [$inst findITerm CLK]]
-    } elseif {[$master isSequential]} {
+    } elseif {[$master isSequential] && ![$master isBlock]} {
       set pins {}
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {

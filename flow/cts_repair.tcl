@@ -2,20 +2,20 @@
 # The flow's own repair at this step runs on the placement constraints, in which the clock muxes pass their
 # masters unnamed. Once the tree is built, the flow SDC is read again so that each mux output gets its two
 # generated clocks, and setup and hold are repaired on propagated clocks.
-# The SRAMs' clock pins move two buffers up the tree first and take a local buffer each (clock_advance.tcl), so
-# that each SRAM takes its clock ahead of the registers that capture its read data, with a sharp edge. Once the
-# tree's other edits are made, an SRAM still less than 0.35 ns ahead of its first read-data register on the
-# slow estimates moves up further, three buffers at most. Once the
-# constraints are read, clock nets over the fanout limit are split, leaves well ahead of the median are held
-# back a buffer, and each clock mux takes clk from as high up the core tree as its registers need to match the
-# core registers in test mode.
+# Before that the tree is finished: clock nets over the fanout limit are split, registers left on upper tree nets
+# get leaf buffers, the bands are balanced at their taps, leaves well ahead of the median are held back a
+# buffer, an SRAM less than 0.35 ns ahead of its first read-data register on the slow estimates moves up the
+# trunk, three buffers at most, and each clock mux takes clk from as high up the core tree as its registers
+# need to match the core registers in test mode.
 source [file join [file dirname [info script]] clock_advance.tcl]
-twrx_advance_sram_clocks sg13g2_buf_8
+source [file join [file dirname [info script]] clock_bands.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(TWRX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 twrx_split_clock_fanout sg13g2_buf_16 8
+twrx_leaf_upper_registers sg13g2_buf_4
+twrx_balance_bands sg13g2_buf_8 3
 twrx_trim_early_leaves sg13g2_buf_8 0.25
 twrx_advance_late_srams 0.35 3 8
 twrx_balance_test_clocks

@@ -162,7 +162,7 @@ proc twrx_split_clock_fanout {buffer_master limit} {
     set index 0
     foreach group [twrx_sink_groups $loads $limit [ord::microns_to_dbu 100000]] {
       set name "[$net getName]_split$index"
-      twrx_drive_group $master $name $name $net $group {*}[twrx_group_centre $group]
+      twrx_drive_group $master ${name}_buf $name $net $group {*}[twrx_group_centre $group]
       incr index
     }
     puts "Clock fanout: [$net getName] split into $index groups of [llength $loads] loads"
@@ -229,7 +229,7 @@ proc twrx_trim_early_leaves {buffer_master spread} {
     set input [$driver findITerm A]
     set upstream [$input getNet]
     set name "[$driver getName]_hold"
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buf]
     set between [odb::dbNet_create $block $name]
     $between setSigType CLOCK
     lassign [$driver getLocation] x y

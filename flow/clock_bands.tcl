@@ -9,9 +9,11 @@
 # Trunk buffers a net's length apart at most
 set ::twrx_trunk_step [ord::microns_to_dbu 400.0]
 
+# A buffer is named after its output net with _buf added: where a net and an instance share a name, OpenSTA
+# reads the net's internal SPEF nodes as the instance's pins, and the driver goes unannotated.
 proc twrx_new_clock_buffer {master name input x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buf]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
@@ -250,7 +252,7 @@ proc twrx_balance_subtrees {net_name master_name max_buffers} {
     # A buf_8 with its short wire adds about 0.1 ns at the slow corner.
     if {$gap < 0.06} break
     set root [lindex $roots $early]
-    twrx_buffer_in_front $root A $master "[$root getName]_delay$added"
+    twrx_buffer_in_front $root A $master "[[[$root findITerm X] getNet] getName]_delay$added"
     puts [format "Clock subtree %s: buffer in front, %.3f ns ahead of the latest" [$root getName] $gap]
   }
   global_connect
@@ -262,7 +264,7 @@ proc twrx_balance_bands {master_name max_buffers} {
     twrx_balance_subtrees clk_band${band}_tap $master_name $max_buffers
   }
   # The taps hang on their branch buffers, so the bands are balanced at the branches' common net.
-  set centre [[[$block findInst clk_band0_branch] findITerm A] getNet]
+  set centre [[[$block findInst clk_band0_branch_buf] findITerm A] getNet]
   twrx_balance_subtrees [$centre getName] $master_name $max_buffers
 }
 
@@ -298,7 +300,7 @@ proc twrx_leaf_upper_registers {master_name} {
     foreach group [twrx_sink_groups $registers 8 [ord::microns_to_dbu 60.0]] {
       lassign [twrx_group_centre $group] x y
       set name "[$net getName]_leaf$index"
-      twrx_drive_group $master $name $name $net $group [expr {$x - [$master getWidth] / 2}] $y
+      twrx_drive_group $master ${name}_buf $name $net $group [expr {$x - [$master getWidth] / 2}] $y
       incr index
       incr moved [llength $group]
     }

@@ -46,3 +46,7 @@ eco-21,2026-12-23,1dd4232,eco,0.092,0.0,0.080,,0,4545083,,,three ECO rounds on r
 signoff-21,2026-12-23,0684a47,signoff,-0.025,-0.057,,,,4545083,,,whole make signoff on eco-21 stopped after 70 min (mutants and drc not ended; no verdict): setup -0.025 ns at slow in func and bist on 3 register-file endpoints; hold and recovery met; electrical and clocks pass; lvs gatesim ir power antenna equiv rtl crossings macros pass; routing open on the tool: row
 eco-22,2026-12-23,05ccc71,eco,0.254,0.0,0.081,,0,4545083,,,rounds 4 and 5 on eco-21's third round with setup repaired to 0.25 ns: round 4 +0.201 ns with one pin at its 300 fF limit, round 5 +0.254 ns; hold met; 0 slew and 0 load pins; no antenna or routing violation
 signoff-22,2026-12-23,fd04d70,signoff,0.104,0.0,0.072,0,0,4545083,,,SIGNOFF OPEN (routing tool: row only); whole make signoff on eco-22 with --record; drc passes on every deck: setup +0.104 ns (slow) and hold +0.072 ns (fast) in every mode; electrical and clocks pass; lvs gatesim mutants ir (VDD 8.02 mV) power antenna pass; routing open on the tool: row; own checks pass but skew (1.200 ns at slow)
+grt-22m,2026-12-24,1f147c8,global_route,,,,0,,4545083,,,the flow of 1f147c8 rebuilt from synthesis on a new machine (47 min to global route); the old tree's skew on the global-route SPEF 1.463 ns (1.903 to 3.366) at slow; stopped in detailed routing once grt-22 was read
+cts-22a,2026-12-24,uncommitted,cts,,,0.05,,,4545083,,,band-trunk tree: own trunk up the middle channel to one tap per band; skew 0.572 ns on slow placement estimates (gated registers a gate's delay behind the free ones below each tap); 1376 hold buffers
+cts-22b,2026-12-24,36bf124,cts,0.00,0.00,0.05,,,4545083,,,subtrees below each tap and the bands balanced at their roots; skew 0.406 ns and insertion 2.780 ns on slow placement estimates; 1083 hold buffers
+grt-22,2026-12-24,36bf124,global_route,-0.27,-4.86,0.05,0,,4545083,,,band-trunk tree; no overflow (9.08 m); setup -5.83 ns before repair; skew 0.404 ns and insertion 2.597 ns at slow on the global-route SPEF (old tree 1.463 ns); SRAMs 0.764 ns or more ahead

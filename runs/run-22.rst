@@ -1,0 +1,98 @@
+run-22: the band-trunk clock tree
+=================================
+
+Core skew was the one own check still missed on eco-22 (1.200 ns at slow against 0.6 ns on signoff-22's
+extraction). run-18 had traced it to the flow's tree: nets whose driver and leaves lie on opposite sides of an
+SRAM row are routed round the row's end, and 3,144 registers sat below 27 such nets. This run replaces the
+core clock's tree by a trunk of our own up the middle channel with one tap per band of logic
+(flow/clock_bands.tcl), and takes it from the flow's placement through global routing. The flow was rebuilt
+from synthesis on this machine first (1f147c8, synthesis to global route in 47 minutes), and its global route
+gives the old tree's figures on the same measure.
+
+The tree
+--------
+
+The core is cut into three bands at the middles of SRAM rows 1 and 2. From the clk pad, which lies right
+below the channel at (1421, 314) um, three drive-16 repeaters run up the channel to a centre buffer at the
+middle band's tap height (1495 um). A branch buffer stands halfway from the centre to each band's tap, and
+the taps stand in the channel at the median height of their bands' loads (780, 1495 and 2145 um), so every
+tap lies three buffers below the centre and no trunk net crosses a row outside the channel. The tree builder
+then builds each band's tree from its tap. Beside each tap a channel buffer on the branch net drives one
+buffer at each SRAM's clock pins. Clock gates are cloned into groups of two registers (5,050 clones).
+
+The first build (cts-22a) read 0.572 ns of skew on slow placement estimates. Its earliest register was a
+free register of lane 0 at 2.284 ns and its latest a gated one of lane 0 at 2.856 ns::
+
+    clkbuf_regs_0_/A            1.378    (tap -> register tree)
+    clkbuf_leaf_92_.../A        2.155
+    code_phase_n[17]/CLK        2.284
+
+    clkbuf_0_clk_band0_tap/A    1.375    (tap -> clock gate tree)
+    clkbuf_leaf_271_.../A       2.361
+    ..._leaf0/A                 2.497    (our leaf buffer over a dummy load)
+    u_gate_clone97/CLK          2.653
+    accumulator_q[19]/CLK       2.856
+
+Below each tap the tree builder grows one tree for the clock gate clones and one for the free registers, and
+it does not see the gate's own delay (about 0.2 ns), so the gated registers come late. Our pass that gives
+registers on upper tree nets a leaf buffer had also counted the builder's dummy loads as buffers, and added a
+level over 286 registers that needed none. The fixes that followed:
+
+- the subtrees below each tap, and then the bands below the centre, are balanced by drive-8 buffers in front
+  of the earlier root while its middle arrival lies more than 0.06 ns ahead of the latest (one buffer in front
+  of band 0's register tree; two in front of band 1 and one in front of band 2 at the branches);
+- the leaf-buffer pass skips buffers that drive nothing (25 registers moved instead of 286);
+- the SRAMs' own clock nets are no longer handed to the tree builder as roots;
+- our buffers are named apart from their nets. On the global-route SPEF written by ``estimate_parasitics``,
+  OpenSTA read the nodes of a net that shares its name with an instance as that instance's pins, and left 48
+  clock drivers and 119 clock loads of the trunk unannotated.
+
+Figures
+-------
+
+Skew and insertion are the late arrivals at the core registers in func at slow less the clk port's edge
+(scripts/clock_report.tcl and the same walk over the registers). "Global route" is the SPEF written by
+``estimate_parasitics -global_routing`` from each stage's database with the platform's wire RC, the same for
+both trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - parasitics
+     - skew
+     - 1% to 99%
+     - insertion
+   * - flow tree, grt of 1f147c8
+     - global route
+     - 1.463 ns (1.903 to 3.366)
+     - 0.868 ns
+     - 3.366 ns
+   * - cts-22a
+     - placement
+     - 0.572 ns (2.284 to 2.856)
+     -
+     - 2.856 ns
+   * - cts-22b
+     - placement
+     - 0.406 ns (2.374 to 2.780)
+     - 0.325 ns
+     - 2.780 ns
+   * - grt-22 on cts-22b
+     - global route
+     - 0.404 ns (2.193 to 2.597)
+     - 0.326 ns
+     - 2.597 ns
+
+The old tree's latest register on the same measure is a read-data register of lane 2's code SRAM, whose leaf
+net ``clknet_7_42__f_core_clk`` runs from south of the row to north of it, 0.94 ns of wire. On the band tree
+the latest registers are gated ones of lanes 1 and 2 in the middle band (2.60 ns) and the earliest free
+registers of lane 0's SRAM collar (2.19 ns). Every SRAM is at least 0.764 ns ahead of its first read-data
+register (lane 2's code SRAM). With the trunk unannotated (before the buffers were renamed) the same database
+read 0.413 ns; the renamed build repeated cts-22b and grt-22 exactly, slack for slack.
+
+Global routing of grt-22 ended with no overflow after eleven extra iterations (9.08 m of wire). Setup read
+-5.83 ns before repair and -0.27 ns (TNS -4.86 ns) after it, hold +0.05 ns, against -0.297 ns after repair on
+grt-17 with the old tree.
+
+Not yet checked: detailed routing, the ECO rounds and the sign-off extraction of the band tree.

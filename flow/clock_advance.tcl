@@ -102,11 +102,13 @@ proc twrx_balance_test_clocks {} {
     }
   }
 
-  # Core registers are those behind no mux.
+  # Core registers are those behind no mux. Database names escape the brackets of bus bits and the timer's
+  # don't, so pins are found by name with find_pin and compared without the escapes: get_pins took each
+  # escaped name as a pattern, and 275 bus registers behind the muxes went uncounted (run-22).
   set behind {}
   foreach mux $muxes {
     foreach name [twrx_mux_registers $mux] {
-      dict set behind $name 1
+      dict set behind [string map {\\ ""} $name] 1
     }
   }
   set core_pins {}
@@ -121,16 +123,23 @@ proc twrx_balance_test_clocks {} {
   estimate_parasitics -placement
   set core [twrx_median_insertion $core_pins]
   foreach mux $muxes {
-    set mux_pins [get_pins [twrx_mux_registers $mux]]
+    set mux_pins [lmap name [twrx_mux_registers $mux] { sta::find_pin $name }]
     set a1 [$mux findITerm A1]
     for {set level 0} {$level < 12} {incr level} {
       if {$level > 0} {
         estimate_parasitics -placement
       }
       set test [twrx_median_insertion $mux_pins]
-      puts [format "Test clock: %s level %d core median %.3f ns, behind the mux %.3f ns" \
-        [$mux getName] $level $core $test]
-      if {$test <= $core || [twrx_advance_clock_pin $a1 1] == 0} break
+      puts [format "Test clock: %s level %d core median %.3f ns, behind the mux (%d registers) %.3f ns" \
+        [$mux getName] $level $core [llength $mux_pins] $test]
+      if {$test <= $core} break
+      # The mux input never joins a net that already has the fanout limit's 8 loads.
+      set driver ""
+      foreach iterm [[$a1 getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [twrx_net_loads [[$driver findITerm A] getNet]] >= 8} break
+      if {[twrx_advance_clock_pin $a1 1] == 0} break
     }
   }
   unset_case_analysis [get_ports test_mode]

@@ -110,3 +110,35 @@ Second review
      - high
      - The shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so shift and capture paths are both timed on ``clk`` at 50 ns.
      - ``signoff`` timing in the shift mode, at both corners
+
+Review of the band-trunk clock tree
+-----------------------------------
+
+The core clock's tree was changed after routing had shown the flow's tree detouring round the SRAM rows (*Specification*, *Clock tree*). The change was reviewed in the same way, from the requirements, the specification's clock section, the tree scripts and the first figures of run-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - SRAM step undoes the band balance. On cts-22b the result SRAM was 0.339 ns ahead of its first read-data register on placement estimates, under the 0.35 ns margin, so its clock buffer moved from the SRAM feed onto band 2's branch net after the bands had been balanced. About 1,000 um of wire to the SRAM then loaded that net, and every register of band 2 came 0.21 ns later (2.509 to 2.719 ns at the first read-data register).
+     - medium
+     - The SRAM step runs before the band balance, which then sees the moved buffer's load.
+     - cts-23 and its global route (runs/run-22.rst)
+   * - C2
+     - Test clock alignment counts only single-bit registers. The registers behind each clock mux were found with ``get_pins`` on database names whose bus brackets are escaped, so 167 pins behind the ADC mux (the FIFO entries among them) and 108 behind the ring mux were dropped, and the same names were counted as core registers. Hold repair after the tree then started from -1.77 ns on exactly those registers and added 1,083 buffers.
+     - medium
+     - Pins are found by name with ``find_pin`` and compared without escapes; the log gives the count behind each mux. A mux input never moves onto a net that already has eight loads.
+     - cts-23 log and hold buffer count (runs/run-22.rst)
+   * - C3
+     - Buffer count misstated. The specification said every tap is three trunk buffers below the pad; the pad drives three repeaters, the last of which is the centre, and each tap is five buffers below the pad before balancing.
+     - low
+     - The count is given as the code builds it.
+     - *Specification*, *Clock tree*
+
+Cases worked through without a fault: SRAM input setup with the SRAM clocked about 0.8 ns early (1.23 ns of skew against the address's setup of -0.74 ns at slow), SRAM output hold at the fast corner, the balance at the fast corner (the trunk's wire adds a few picoseconds, so the balance is cell delay and scales evenly), static drop on the trunk buffers, and the branch buffers in the soft blockages of the row 1 and row 2 channels. Not worked through: clock-pin slew at the typical corner before routing (the flow loads only the slow and fast views), and a band's loads changed by an ECO.

@@ -234,13 +234,13 @@ Clock tree
 
 The clk pad sits in the middle of the south side, right below the middle channel, and every register of the core domain, the clock gates, the two clock muxes and the SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins hang on one tree from it.
 
-The SRAM rows leave the vertical layers open only in the middle channel, so a tree net whose driver and loads lie on opposite sides of a row is routed round the row's end. In the flow's own tree such nets put up to 0.5 ns of wire into the latest registers, and the core skew grew from 0.69 ns on placement estimates to 1.2 ns once extracted (run-18, run-21). The tree is therefore built by bands (``flow/clock_bands.tcl``). The core is cut into three bands at the middles of SRAM rows 1 and 2, so each band holds the logic above one row, and a register in the channel beside a row joins the band nearer to it. Our own trunk of drive-16 buffers runs from the pad up the channel, a buffer every 400 um at most, to a centre buffer at the middle band's tap height. From the centre a branch buffer stands halfway to each band's tap, and the tap stands in the channel at the median height of the band's loads. Every tap is thus three trunk buffers below the pad, and no net of the trunk or of a band's tree crosses an SRAM row outside the channel.
+The SRAM rows leave the vertical layers open only in the middle channel, so a tree net whose driver and loads lie on opposite sides of a row is routed round the row's end. In the flow's own tree such nets put up to 0.5 ns of wire into the latest registers, and the core skew grew from 0.69 ns on placement estimates to 1.2 ns once extracted (run-18, run-21). The tree is therefore built by bands (``flow/clock_bands.tcl``). The core is cut into three bands at the middles of SRAM rows 1 and 2, so each band holds the logic above one row, and a register in the channel beside a row joins the band nearer to it. Our own trunk of drive-16 buffers runs from the pad up the channel, a buffer every 400 um at most, and the last of them is the centre buffer, at the middle band's tap height. From the centre a branch buffer stands halfway to each band's tap, and the tap stands in the channel at the median height of the band's loads. Every tap thus lies equally deep below the pad (three repeaters, the centre being the third, then its branch and itself), and no net of the trunk or of a band's tree crosses an SRAM row outside the channel.
 
 Ahead of the tree, every clock gate is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most two within 60 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. The size-1 gate's delay grows fast with its load (eight-register clones broke the clock slew limit at the typical corner), and with two registers it is close to a leaf buffer's. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones.
 
-The flow's tree builder then builds a tree below each tap, and one for each of the ADC and ring clocks, from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, and buffers of drive 4, 8 and 16. Below each tap it builds one tree for the clock gate clones and one for the free registers, and it cannot see a gate's own delay, so the gated registers come out about 0.2 ns behind the free ones. After the tree, the subtrees below each tap, and then the three bands below the centre, are balanced: the subtree whose registers' middle arrival (halfway between earliest and latest) is earliest takes a drive-8 buffer in front of its root, while it lies more than 0.06 ns ahead of the latest, on slow placement estimates. Registers that the builder hung on an upper tree net get a leaf buffer of their own, eight at most within 60 um. A leaf whose registers all see the clock more than 0.25 ns before the median is held back a buffer.
+The flow's tree builder then builds a tree below each tap, and one for each of the ADC and ring clocks, from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, and buffers of drive 4, 8 and 16. Below each tap it builds one tree for the clock gate clones and one for the free registers, and it cannot see a gate's own delay, so the gated registers come out about 0.2 ns behind the free ones. After the tree, the subtrees below each tap, and then the three bands below the centre, are balanced: the subtree whose registers' middle arrival (halfway between earliest and latest) is earliest takes a drive-8 buffer in front of its root, while it lies more than 0.06 ns ahead of the latest, on slow placement estimates, with three buffers at most at each net. Registers that the builder hung on an upper tree net get a leaf buffer of their own, eight at most within 60 um. A leaf whose registers all see the clock more than 0.25 ns before the median is held back a buffer.
 
-The SRAMs take their clock from a branch of their own. Beside each tap a channel buffer hangs on the band's branch net and drives one buffer at each SRAM's clock pins, just outside the macro's halo. An SRAM thus sees the clock two buffers below the branch, with a short wire and a sharp edge, while the registers that take its read data are the tap's tree deeper, as the SRAM read timing needs. An SRAM still less than 0.35 ns ahead of its first read-data register on the slow placement estimates would move up further, three buffers at most; the margin covers the drift from those estimates to extraction.
+The SRAMs take their clock from a branch of their own. Beside each tap a channel buffer hangs on the band's branch net and drives one buffer at each SRAM's clock pins, just outside the macro's halo. An SRAM thus sees the clock two buffers below the branch, with a short wire and a sharp edge, while the registers that take its read data are the tap's tree deeper, as the SRAM read timing needs. An SRAM still less than 0.35 ns ahead of its first read-data register on the slow placement estimates moves up further, three buffers at most; the margin covers the drift from those estimates to extraction. This step comes before the bands are balanced, because a buffer that it moves onto a branch net loads that net with the wire to its SRAM.
 
 Behind the ADC and ring clock muxes the builder grows a tree for each domain. Their branches are shorter than the distance between buffers, so the builder hangs every cluster buffer on the root (32 of them). After the tree, every clock net over fanout 8 whose loads are all buffers is split by place into eights, each under a buffer of its own, which adds one buffer to every path below it and keeps the branch balanced.
 

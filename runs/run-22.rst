@@ -13,10 +13,10 @@ The tree
 --------
 
 The core is cut into three bands at the middles of SRAM rows 1 and 2. From the clk pad, which lies right
-below the channel at (1421, 314) um, three drive-16 repeaters run up the channel to a centre buffer at the
-middle band's tap height (1495 um). A branch buffer stands halfway from the centre to each band's tap, and
-the taps stand in the channel at the median height of their bands' loads (780, 1495 and 2145 um), so every
-tap lies three buffers below the centre and no trunk net crosses a row outside the channel. The tree builder
+below the channel at (1421, 314) um, three drive-16 repeaters run up the channel, the third of them the centre
+buffer at the middle band's tap height (1495 um). A branch buffer stands halfway from the centre to each
+band's tap, and the taps stand in the channel at the median height of their bands' loads (780, 1495 and
+2145 um), so every tap lies five buffers below the pad and no trunk net crosses a row outside the channel. The tree builder
 then builds each band's tree from its tap. Beside each tap a channel buffer on the branch net drives one
 buffer at each SRAM's clock pins. Clock gates are cloned into groups of two registers (5,050 clones).
 

@@ -238,7 +238,7 @@ The SRAM rows leave the vertical layers open only in the middle channel, so a tr
 
 Ahead of the tree, every clock gate is cloned by region (``flow/clone_gates.tcl``): its registers are bisected by place until each group holds at most two within 60 um of half perimeter, and each group gets its own copy of the gate, with the gate's clock, enable and test enable, at the group's centre. A clone drives its registers directly, so gated registers sit one clock gate below the tree's leaves, as free registers sit one leaf buffer below them. The size-1 gate's delay grows fast with its load (eight-register clones broke the clock slew limit at the typical corner), and with two registers it is close to a leaf buffer's. Without clones the tree builder grows a tree of its own behind each gate, three or four buffers deep for the larger ones.
 
-The flow's tree builder then builds a tree below each tap, and one for each of the ADC and ring clocks, from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, and buffers of drive 4, 8 and 16. Below each tap it builds one tree for the clock gate clones and one for the free registers, and it cannot see a gate's own delay, so the gated registers come out about 0.2 ns behind the free ones. After the tree, the subtrees below each tap, and then the three bands below the centre, are balanced: the subtree whose registers' middle arrival (halfway between earliest and latest) is earliest takes a drive-8 buffer in front of its root, while it lies more than 0.06 ns ahead of the latest, on slow placement estimates, with three buffers at most at each net. Registers that the builder hung on an upper tree net get a leaf buffer of their own, eight at most within 60 um. A leaf whose registers all see the clock more than 0.25 ns before the median is held back a buffer.
+The flow's tree builder then builds a tree below each tap, and one for each of the ADC and ring clocks, from explicit settings (the ``flow/cts.mk`` file): clusters of at most eight sinks within 60 um, because the Liberty fanout limit of 8 holds for clock nets too, and buffers of drive 4, 8 and 16. Below each tap it builds one tree for the clock gate clones and one for the free registers, and it cannot see a gate's own delay, so the gated registers come out about 0.2 ns behind the free ones. After the tree, the subtrees below each tap, and then the three bands below the centre, are balanced: the subtree whose registers' middle arrival (halfway between earliest and latest) is earliest takes a drive-8 buffer in front of its root, while it lies more than 0.06 ns ahead of the latest, on slow placement estimates, with three buffers at most at each net. The routed clock nets move the subtrees apart again (run-22: 0.484 ns of skew on placement estimates, 0.528 ns on global routes), so the same balance runs a second time at the end of the global-route stage, on global routes, with each new buffer routed incrementally; it follows timing repair there, because repair_design stops with EST-0104 once buffers have been routed incrementally ahead of it. Registers that the builder hung on an upper tree net get a leaf buffer of their own, eight at most within 60 um. A leaf whose registers all see the clock more than 0.25 ns before the median is held back a buffer.
 
 The SRAMs take their clock from a branch of their own. Beside each tap a channel buffer hangs on the band's branch net and drives one buffer at each SRAM's clock pins, just outside the macro's halo. An SRAM thus sees the clock two buffers below the branch, with a short wire and a sharp edge, while the registers that take its read data are the tap's tree deeper, as the SRAM read timing needs. An SRAM still less than 0.35 ns ahead of its first read-data register on the slow placement estimates moves up further, three buffers at most; the margin covers the drift from those estimates to extraction. This step comes before the bands are balanced, because a buffer that it moves onto a branch net loads that net with the wire to its SRAM.
 

@@ -225,11 +225,15 @@ proc twrx_buffer_in_front {inst pin_name master name} {
   $input connect $net
 }
 
+# Estimates for the balance: placement after the tree, global routes in the routing stage, where each new
+# buffer is routed incrementally before the next measurement.
+set ::twrx_clock_estimate placement
+
 proc twrx_balance_subtrees {net_name master_name max_buffers} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   for {set added 0} {$added <= $max_buffers} {incr added} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::twrx_clock_estimate
     set clock_arrivals [twrx_clock_arrivals]
     set roots {}
     set middles {}
@@ -252,7 +256,14 @@ proc twrx_balance_subtrees {net_name master_name max_buffers} {
     # A buf_8 with its short wire adds about 0.1 ns at the slow corner.
     if {$gap < 0.06} break
     set root [lindex $roots $early]
+    if {$::twrx_clock_estimate eq "global_routing"} {
+      global_route -start_incremental
+    }
     twrx_buffer_in_front $root A $master "[[[$root findITerm X] getNet] getName]_delay$added"
+    if {$::twrx_clock_estimate eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental -allow_congestion
+    }
     puts [format "Clock subtree %s: buffer in front, %.3f ns ahead of the latest" [$root getName] $gap]
   }
   global_connect

@@ -22,6 +22,18 @@ repair_design_helper
 twrx_reroute post_repair_design
 repair_timing_helper
 twrx_reroute post_repair_timing
+# Clock bands balanced again
+# The bands and the subtrees below each tap were balanced on placement estimates after the tree, and global
+# routes move them apart again: grt-23 read 0.528 ns of skew where cts-23 had read 0.484 ns on placement
+# estimates, with band 1 latest (runs/run-22.rst). The same balance runs here on global routes, after timing
+# repair, since repair_design stops with EST-0104 (inconsistent parasitics state) once the balance has routed
+# its buffers incrementally. It only adds buffers in front of early subtrees, so insertion grows a little, and
+# setup and hold between the subtrees are left to the ECO rounds on extracted parasitics.
+source [file join [file dirname [info script]] clock_advance.tcl]
+source [file join [file dirname [info script]] clock_bands.tcl]
+set ::twrx_clock_estimate global_routing
+twrx_balance_bands sg13g2_buf_8 3
+
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

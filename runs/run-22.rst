@@ -95,4 +95,31 @@ Global routing of grt-22 ended with no overflow after eleven extra iterations (9
 -5.83 ns before repair and -0.27 ns (TNS -4.86 ns) after it, hold +0.05 ns, against -0.297 ns after repair on
 grt-17 with the old tree.
 
-Not yet checked: detailed routing, the ECO rounds and the sign-off extraction of the band tree.
+Review and second build
+-----------------------
+
+The review of the tree (*Design review*, C1 to C3) found two faults in the finishing steps. The SRAM step
+ran after the band balance and moved the result SRAM's buffer onto band 2's branch net, which put band 2
+0.21 ns late after balancing, and the test clock alignment had dropped every bus register behind the two
+clock muxes (275 pins), because their escaped names were taken as patterns. Both were fixed, and the tree was
+built again (cts-23): the alignment now counts 180 registers behind the ADC mux and 124 behind the ring mux,
+and hold repair after the tree needed 1,018 buffers instead of 1,083.
+
+cts-23 read 0.484 ns on placement estimates and grt-23 0.528 ns on its global-route SPEF, worse than cts-22b
+and grt-22. With the SRAM step first, band 2 started late and band 1 took three buffers in front of its
+branch, and the global routes then made band 1 the latest (2.728 ns) and band 0 the earliest (2.199 ns). The
+balance measured on placement estimates does not hold once the clock nets are routed, so it now runs a second
+time at the end of the global-route stage, on global routes, with each new buffer routed incrementally
+(flow/route_repair.tcl). It has to follow timing repair: run ahead of it, repair_design stopped with EST-0104
+(inconsistent parasitics state). In that stopped run the balance had added five buffers and brought the three
+bands to 2.555 to 2.902 ns, 0.347 ns.
+
+grt-23's worst setup path ran through two chains of 35 and 26 size-1 rebuffer cells that setup repair had
+strung in the engine (-0.91 ns after repair, TNS -6.01 ns). Removing the 61 cells of chains of four or more
+after repair took setup to -3.42 ns, so the chains stay, and the ECO rounds repair on extracted parasitics.
+
+The second balance, after repair and before antenna repair, ran in grt-24 on cts-23: five buffers (in front of
+band 0's register tree and band 2's register tree, two in front of band 0's branch, one in front of band 2's),
+and the global-route SPEF then read 0.316 ns of skew (2.404 to 2.720 ns), insertion 2.720 ns and every SRAM
+0.771 ns or more ahead. Setup read -0.72 ns after repair (TNS -7.41 ns), hold +0.01 ns, and global routing
+ended with no overflow. grt-24 goes on to detailed routing and the ECO rounds.

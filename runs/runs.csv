@@ -50,3 +50,6 @@ grt-22m,2026-12-24,1f147c8,global_route,,,,0,,4545083,,,the flow of 1f147c8 rebu
 cts-22a,2026-12-24,uncommitted,cts,,,0.05,,,4545083,,,band-trunk tree: own trunk up the middle channel to one tap per band; skew 0.572 ns on slow placement estimates (gated registers a gate's delay behind the free ones below each tap); 1376 hold buffers
 cts-22b,2026-12-24,36bf124,cts,0.00,0.00,0.05,,,4545083,,,subtrees below each tap and the bands balanced at their roots; skew 0.406 ns and insertion 2.780 ns on slow placement estimates; 1083 hold buffers
 grt-22,2026-12-24,36bf124,global_route,-0.27,-4.86,0.05,0,,4545083,,,band-trunk tree; no overflow (9.08 m); setup -5.83 ns before repair; skew 0.404 ns and insertion 2.597 ns at slow on the global-route SPEF (old tree 1.463 ns); SRAMs 0.764 ns or more ahead
+cts-23,2026-12-24,0ac8d46,cts,0.00,0.00,0.05,,,4545083,,,review fixes C1 and C2: SRAM step before the band balance; test clock alignment on all 180 and 124 registers behind the muxes; skew 0.484 ns and insertion 2.861 ns on slow placement estimates; 1018 hold buffers
+grt-23,2026-12-24,0ac8d46,global_route,-0.91,-6.01,0.05,0,,4545083,,,skew 0.528 ns at slow on the global-route SPEF (band 1 latest); two rebuffer chains of 35 and 26 cells on the worst paths; removing them took setup to -3.42 ns (not kept); detailed routing stopped for grt-24
+grt-24,2026-12-24,de3cc36,global_route,-0.72,-7.41,0.01,0,,4545083,,,bands and subtrees balanced again on global routes after repair (five buffers); skew 0.316 ns and insertion 2.720 ns at slow on the global-route SPEF; SRAMs 0.771 ns or more ahead; no overflow

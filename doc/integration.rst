@@ -262,7 +262,7 @@ Setup, hold, recovery and removal are met in the functional, scan shift and BIST
 Open items
 ----------
 
-These misses stand open against eco-22.
+These misses stand open against eco-22, the layout of the last whole sign-off run, which has the flow's earlier clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +271,10 @@ These misses stand open against eco-22.
      - figure on eco-22
      - target
    * - core skew
-     - 1.200 ns at slow, 0.877 ns typical, 0.683 ns fast (``make clock-report`` on signoff-22)
+     - 1.200 ns at slow, 0.877 ns typical, 0.683 ns fast (``make clock-report`` on signoff-22); the band-trunk tree that the flow now builds reads 0.469 ns at slow and 0.180 ns at fast on its routed die, route-24, with the ECO stage's extraction, and has not yet been signed off
      - 0.6 ns
    * - signals on Metal1 to Metal5
      - no signal wire above Metal5 (``make signal-layers``), but the 28 signal ports are the bond pads on TopMetal2, which the sign-off rule counts
      - no signal above Metal5
 
-The second item is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. The skew miss leaves the timing met at every corner, since the paths are timed with the real clock arrivals. It comes from the clock tree, whose nets detour round the SRAM rows, so it needs a new tree and a new routed die rather than an ECO.
+The second item is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. The skew miss leaves the timing met at every corner, since the paths are timed with the real clock arrivals. It came from the clock tree, whose nets detoured round the SRAM rows, so it needed a new tree and a new routed die rather than an ECO; that tree is the band-trunk tree of the specification's clock section. Its power, drop, current density, derated timing and netlist simulations have not yet been measured, since no whole sign-off run has been made on it; it clones the clock gates into groups of two registers instead of four (5,050 clones), so the clock tree's share of the power is likely to grow.

@@ -122,4 +122,48 @@ The second balance, after repair and before antenna repair, ran in grt-24 on cts
 band 0's register tree and band 2's register tree, two in front of band 0's branch, one in front of band 2's),
 and the global-route SPEF then read 0.316 ns of skew (2.404 to 2.720 ns), insertion 2.720 ns and every SRAM
 0.771 ns or more ahead. Setup read -0.72 ns after repair (TNS -7.41 ns), hold +0.01 ns, and global routing
-ended with no overflow. grt-24 goes on to detailed routing and the ECO rounds.
+ended with no overflow.
+
+route-24
+--------
+
+Detailed routing of grt-24 (14 threads, 37 minutes) had no violations after its fourth iteration, and no
+antenna violations by the router's check. The ECO stage's measurement of the routed die (round 0, OpenRCX with
+sign-off's capacitance scaling, 6_0_eco_0.log)::
+
+    ECO figures 0: setup_slow -1.053 hold_slow 0.095 setup_fast 1.410 hold_fast 0.076 setup_tns -418.38
+                   hold_tns 0.00 recovery -0.163 removal 0.269 slew 2 cap 33 fanout 3
+
+scripts/clock_report.tcl on 6_final.odb with the same SPEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew
+     - insertion
+     - SRAMs ahead by at least
+   * - slow, route-24 (band-trunk tree)
+     - 0.469 ns (2.252 to 2.720)
+     - 2.720 ns
+     - 0.733 ns
+   * - fast, route-24
+     - 0.180 ns (0.943 to 1.123)
+     - 1.123 ns
+     - 0.287 ns
+   * - slow, signoff-22 on eco-22 (the flow's tree)
+     - 1.200 ns
+     - 3.088 ns
+     - 0.371 ns
+
+The latest registers are gated ones of lanes 1 and 2 in the middle band (2.72 ns) and the earliest gated ones
+of lane 2 in the top band (2.25 ns); 98% of the registers lie within 0.366 ns. The skew grew by 0.15 ns from
+the global-route estimate to extraction, and the typical corner has not been extracted. Setup at slow
+(-1.053 ns, against -2.174 ns on route-17 at sign-off) is left to the ECO rounds.
+
+The routing group of sign-off, run alone on route-24 with signoff 1.6d, again reports the 28 signal ports
+at their bond pads on TopMetal2 under top_layer and passes its other five items, so the tool: row stands.
+
+Not run in this session: the whole sign-off run on the band-trunk layout, and so DRC, LVS, IR drop, the
+derated timing and the netlist simulations on it; the ECO rounds on route-24 were still running when this
+record was written.

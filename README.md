@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is the signed-off layout, eco-22 (route-17 of the flow of 4f3fcf7 and five ECO rounds of 05ccc71), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the IR map of signoff-22 at 1.25 times the virus power.
+The picture is eco-22, the layout of the last whole sign-off run (route-17 of the flow of 4f3fcf7 and five ECO rounds of 05ccc71), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the IR map of signoff-22 at 1.25 times the virus power.
 
-**Status: not signed off.** The whole `make signoff` of fd04d70 on eco-22 (signoff-22, runs/run-21.rst) met setup (+0.104 ns at slow), hold (+0.072 ns at fast), recovery, slew, load and clock slew in every mode and corner, and passed lvs, gatesim, mutants, ir, power and antenna. Its DRC passed on every deck, and the verdict is SIGNOFF OPEN with only the routing item open. The routing top_layer item stays open as a tool: row, with the own check signal-layers in its place. Of our own checks, core skew is missed (1.200 ns at slow against 0.6 ns), and every other one passes. A band-trunk clock tree on the branch cts-bands reached 0.270 ns at global route and is the next routed database. Every miss stands in signoff/pending.
+**Status: not signed off.** The flow now builds the core clock as a band-trunk tree (runs/run-22.rst): our own trunk up the middle channel to one tap per band of logic, so that no clock net detours round an SRAM row. On its routed die, route-24 of de3cc36, the ECO stage's extraction reads a core skew of 0.469 ns at slow and 0.180 ns at fast against 0.6 ns, with insertion at most 2.720 ns; the flow's earlier tree had missed skew at 1.200 ns. The ECO rounds on route-24 and a whole sign-off run on the band-trunk layout have not yet been made, so the figures below from signoff-22 belong to the earlier tree's layout, eco-22 (the whole `make signoff` of fd04d70, runs/run-21.rst): setup +0.104 ns at slow and hold +0.072 ns at fast, recovery, slew, load and clock slew met in every mode and corner, lvs, gatesim, mutants, ir, power, antenna and every DRC deck passed, and the verdict SIGNOFF OPEN with only the routing item open. The routing top_layer item stays open as a tool: row (retried with signoff 1.6d on route-24), with the own check signal-layers in its place. Every miss stands in signoff/pending.
 
 ## Targets and results
 
@@ -31,8 +31,8 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | LVS | clean | passes, 26 of 26 items | signoff-22 lvs |
 | DRC of the kit's decks | clean | eco-20: every rule item of the main, density and extra decks passes (signoff-20); eco-22: every rule item of the main, density and extra decks passes (signoff-22); Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-20 drc, signoff-22 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,344 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-22 |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | skew missed: 1.200 ns at slow, 0.877 typical, 0.683 fast on extracted parasitics; insertion met: at most 3.088 ns; the band-trunk tree read 0.270 / 0.270 / 0.289 ns at global route (grt-21, branch cts-bands) | `make clock-report` on signoff-22 |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead, by 0.371 ns at the least at slow (0.209 ns at fast) | `make clock-report` on signoff-22 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | band-trunk tree: 0.469 ns at slow and 0.180 ns at fast, insertion at most 2.720 ns, on the ECO stage's extraction of route-24 (typical not extracted; no sign-off run yet); the earlier tree missed skew at 1.200 ns slow, 0.877 typical, 0.683 fast on signoff-22's extraction | `scripts/clock_report.tcl` on route-24 (de3cc36), runs/run-22.rst; `make clock-report` on signoff-22 |
+| SRAM clocks before their read-data registers | every SRAM | met: band-trunk tree, all seven ahead by 0.733 ns at the least at slow and 0.287 ns at fast (route-24, ECO stage's extraction); earlier tree 0.371 ns and 0.209 ns | `scripts/clock_report.tcl` on route-24, `make clock-report` on signoff-22 |
 | power | on the power-virus window | 138.3 mW, of which 78.0 mW (56%) in the clock tree and 0.20 mW in the SRAMs (the kit's SRAM power tables) | signoff-22 power |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 8.02 mV (0.67%) and VSS 5.82 mV at the virus power, so 10.02 and 7.27 mV at 1.25 times it | signoff-22 ir, runs/pictures/ir_map.png |
 | DC current density | under 70% of the limit at 1.25 x | met: at most 54.1% of 70% of the limit (Metal1), every other layer under 18% | `make current-density` on signoff-22 |

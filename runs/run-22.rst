@@ -164,6 +164,22 @@ the global-route estimate to extraction, and the typical corner has not been ext
 The routing group of sign-off, run alone on route-24 with signoff 1.6d, again reports the 28 signal ports
 at their bond pads on TopMetal2 under top_layer and passes its other five items, so the tool: row stands.
 
+ECO on route-24
+---------------
+
+The first start of the ECO stage on route-24 (eco-24a, 12 threads) was stopped after its second round::
+
+    ECO figures 1: setup_slow -0.977 hold_slow 0.079 ... setup_tns -58.58 ... recovery none ... slew 9 cap 12 fanout 3
+    ECO figures 2: setup_slow 0.131 hold_slow 0.089 setup_fast 1.383 hold_fast 0.083 setup_tns 0.00 hold_tns 0.00
+                   recovery none removal 0.264 slew 0 cap 0 fanout 3
+
+Setup, hold, slew and load were met after two rounds (eco-21 needed three on the earlier tree), but three
+nets inside the engine's adders kept nine loads each, such as ``u_core/u_engine/u_cycles_adder/_10_``
+(an inv_2 driving eight nand3_1 and a nand2_2). Timing repair after the tree had removed the buffers that
+split them, and the ECO session sets no fanout limit, so its repair_design never took them; sign-off holds
+every net to 8. The ECO now sets the limit of 8 before repair_design (flow/eco.tcl), and the stage was
+started again from route-24 with all five rounds.
+
 Not run in this session: the whole sign-off run on the band-trunk layout, and so DRC, LVS, IR drop, the
-derated timing and the netlist simulations on it; the ECO rounds on route-24 were still running when this
-record was written.
+derated timing and the netlist simulations on it. The second ECO start on route-24 (eco-24) was still
+running when this record was written.

@@ -183,3 +183,7 @@ started again from route-24 with all five rounds.
 Not run in this session: the whole sign-off run on the band-trunk layout, and so DRC, LVS, IR drop, the
 derated timing and the netlist simulations on it. The second ECO start on route-24 (eco-24) was still
 running when this record was written.
+
+CI (``.ci/run``) on a clean clone of 5e8f9aa with an empty HOME passed in 31 minutes, run at low priority
+beside detailed routing. The layout picture in runs/pictures is now route-24, and the congestion map grt-24
+(no gcell over capacity; Metal4 and Metal5 have 13% and 11% of their tracks free).

@@ -4,7 +4,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is eco-22, the layout of the last whole sign-off run (route-17 of the flow of 4f3fcf7 and five ECO rounds of 05ccc71), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-17 and the IR map of signoff-22 at 1.25 times the virus power.
+The picture is route-24, the routed die of the band-trunk tree (the flow of de3cc36, before its ECO rounds), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-24 and the IR map of signoff-22 (eco-22, the earlier tree) at 1.25 times the virus power.
 
 **Status: not signed off.** The flow now builds the core clock as a band-trunk tree (runs/run-22.rst): our own trunk up the middle channel to one tap per band of logic, so that no clock net detours round an SRAM row. On its routed die, route-24 of de3cc36, the ECO stage's extraction reads a core skew of 0.469 ns at slow and 0.180 ns at fast against 0.6 ns, with insertion at most 2.720 ns; the flow's earlier tree had missed skew at 1.200 ns. The ECO rounds on route-24 and a whole sign-off run on the band-trunk layout have not yet been made, so the figures below from signoff-22 belong to the earlier tree's layout, eco-22 (the whole `make signoff` of fd04d70, runs/run-21.rst): setup +0.104 ns at slow and hold +0.072 ns at fast, recovery, slew, load and clock slew met in every mode and corner, lvs, gatesim, mutants, ir, power, antenna and every DRC deck passed, and the verdict SIGNOFF OPEN with only the routing item open. The routing top_layer item stays open as a tool: row (retried with signoff 1.6d on route-24), with the own check signal-layers in its place. Every miss stands in signoff/pending.
 

@@ -497,10 +497,6 @@ foreach net_name $::twrx_reset_nets {
 # buf_1: its fanout buffers of size 1 drove up to 378 fF once routed in eco-18's first round (2.38 ns of slew).
 # Timing repair keeps it, since without it a setup repair strung 40 buf_2 rebuffers on one lane path (eco-19's
 # trial round, -1.422 ns once routed).
-# The session sets no fanout limit of its own, so repair_design would leave a net over Liberty's limit of 8,
-# which sign-off holds: on route-24 three adder nets kept nine loads each through two rounds, after timing
-# repair at the tree had removed the buffers that split them.
-set_max_fanout 8 [current_design]
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_use sg13g2_buf_1

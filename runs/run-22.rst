@@ -175,14 +175,16 @@ The first start of the ECO stage on route-24 (eco-24a, 12 threads) was stopped a
 
 Setup, hold, slew and load were met after two rounds (eco-21 needed three on the earlier tree), but three
 nets inside the engine's adders kept nine loads each, such as ``u_core/u_engine/u_cycles_adder/_10_``
-(an inv_2 driving eight nand3_1 and a nand2_2). Timing repair after the tree had removed the buffers that
-split them, and the ECO session sets no fanout limit, so its repair_design never took them; sign-off holds
-every net to 8. The ECO now sets the limit of 8 before repair_design (flow/eco.tcl), and the stage was
-started again from route-24 with all five rounds.
+(an inv_2 driving eight nand3_1 and a nand2_2), and sign-off holds every net to 8. A second start with
+``set_max_fanout 8`` on the design ahead of the rounds' repair_design gave exactly the same figures in its
+first round (repair_design found 59 fanout violations both times, and the three nets stayed), so the
+change was taken back and the start stopped. OpenSTA's own fanout check on eco-24a's second round lists one
+pin (``fanout17160/X``, 9 against 8) and not these three nets, so the rounds' repair never sees them. They
+need an explicit split in the ECO, as the clock drivers over the limit get, or the cause found in the
+limits that the timer reads; that is the next change to the stage.
 
 Not run in this session: the whole sign-off run on the band-trunk layout, and so DRC, LVS, IR drop, the
-derated timing and the netlist simulations on it. The second ECO start on route-24 (eco-24) was still
-running when this record was written.
+derated timing and the netlist simulations on it. No ECO round on route-24 has therefore been completed with all five rounds.
 
 CI (``.ci/run``) on a clean clone of 5e8f9aa with an empty HOME passed in 31 minutes, run at low priority
 beside detailed routing. The layout picture in runs/pictures is now route-24, and the congestion map grt-24

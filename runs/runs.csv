@@ -54,4 +54,4 @@ cts-23,2026-12-24,0ac8d46,cts,0.00,0.00,0.05,,,4545083,,,review fixes C1 and C2:
 grt-23,2026-12-24,0ac8d46,global_route,-0.91,-6.01,0.05,0,,4545083,,,skew 0.528 ns at slow on the global-route SPEF (band 1 latest); two rebuffer chains of 35 and 26 cells on the worst paths; removing them took setup to -3.42 ns (not kept); detailed routing stopped for grt-24
 grt-24,2026-12-24,de3cc36,global_route,-0.72,-7.41,0.01,0,,4545083,,,bands and subtrees balanced again on global routes after repair (five buffers); skew 0.316 ns and insertion 2.720 ns at slow on the global-route SPEF; SRAMs 0.771 ns or more ahead; no overflow
 route-24,2026-12-24,de3cc36,detail_route,-1.053,-418.4,0.076,0,0,4545083,,,band-trunk tree; 14 threads, no violations after the fourth iteration (37 min); ECO round-0 extraction: setup -1.053 ns, recovery -0.163 ns, 2 slew, 33 load and 3 fanout pins; skew 0.469 ns at slow and 0.180 ns at fast, insertion 2.720 ns, SRAMs 0.733 ns or more ahead; routing top_layer again the 28 bond-pad ports
-eco-24a,2026-12-24,4724f8f,eco,0.131,0.0,0.083,,0,4545083,,,first ECO start on route-24 stopped after round 2: round 1 -0.977 ns, round 2 +0.131 ns; hold met; 0 slew and 0 load pins; three adder nets with nine loads each kept (the session set no fanout limit); restarted with the limit set
+eco-24a,2026-12-24,4724f8f,eco,0.131,0.0,0.083,,0,4545083,,,first ECO start on route-24 stopped after round 2: round 1 -0.977 ns, round 2 +0.131 ns; hold met; 0 slew and 0 load pins; three adder nets with nine loads each kept, which the timer's own fanout check does not list; a second start with set_max_fanout 8 gave the same first round and was stopped

@@ -492,6 +492,86 @@ foreach net_name $::twrx_reset_nets {
   twrx_build_reset_tree $net_name sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 }
 
+# Data nets over the fanout limit
+# The timer's fanout check, and so repair_design, passed over three adder nets of route-24 that drive nine gate
+# inputs each against Liberty's default limit of 8 (u_core/u_engine/u_cycles_adder/_45_ and the _37_ drivers of
+# the two magnitude adders); fanout_violators counts them from the database. Each such driver is cloned, and
+# its loads are split into groups of 8 at most by halving along the longer side (split_loads). The group
+# nearest the driver stays on it, and each other group is driven by a clone beside it that takes the driver's
+# inputs, so no path gets another stage. Where a clone would put one of the driver's input nets over the limit,
+# a buf_4 on the driver's net drives the group instead.
+proc split_data_fanout {pin index} {
+  set driver [odb_iterm $pin]
+  if {$driver eq ""} { error "fanout driver $pin: not in the database" }
+  set inst [$driver getInst]
+  set net [$driver getNet]
+  if {[$net getSigType] ne "SIGNAL" || [[$inst getMaster] isSequential]} { return 0 }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_loads $loads]
+  if {[llength $groups] < 2} { return 0 }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set nearest 0
+  set best ""
+  foreach group $groups {
+    set distance 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    set distance [expr {$distance / [llength $group]}]
+    if {$best eq "" || $distance < $best} { set best $distance; set nearest [lsearch -exact $groups $group] }
+  }
+  set inputs [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }]
+  set clonable 1
+  foreach iterm $inputs {
+    set input_loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { incr input_loads }
+    }
+    if {$input_loads + [llength $groups] - 1 > 8} { set clonable 0 }
+  }
+  set count 0
+  foreach group [lreplace $groups $nearest $nearest] {
+    incr count
+    set name [$inst getName]_fanout$index\_$count
+    set group_net [odb::dbNet_create $::block $name]
+    if {$clonable} {
+      set cell [odb::dbInst_create $::block [$inst getMaster] $name 0 [$inst getModule]]
+      foreach iterm $inputs {
+        [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      [$cell findITerm [[$driver getMTerm] getName]] connect $group_net
+    } else {
+      set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name 0 [$inst getModule]]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $group_net
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    twrx_place_at_centre $cell $group
+    puts "Fanout: $pin drives [llength $group] of [llength $loads] loads through [[$cell getMaster] getName] $name"
+  }
+  return $count
+}
+
+set index 0
+set split 0
+foreach pin [fanout_violators] {
+  incr split [split_data_fanout $pin $index]
+  incr index
+}
+puts "ECO $stage: $split cells added for data nets over the fanout limit"
+
 # Slew, load and fanout
 # The margins cover the nets that repair estimates rather than reads from the SPEF. repair_design may not use
 # buf_1: its fanout buffers of size 1 drove up to 378 fF once routed in eco-18's first round (2.38 ns of slew).

@@ -4,7 +4,10 @@
 # layout (LAYOUT_RESULTS). The reset nets become trees in the first round. Three rounds on route-17 (eco-21) took
 # setup from -2.174 to +0.092 ns on the stage's own extraction, met hold and recovery, and ended with no pin over
 # the slew or load limit and no antenna or routing violation; sign-off then read -0.025 ns on three register-file
-# paths, so the fourth and fifth rounds repair to a larger margin (runs/run-21.rst).
+# paths, so the rounds from the fourth on repair to a larger margin (runs/run-21.rst). On route-24 (eco-24) the
+# fifth round's antenna pass rerouted a net at the end of a chain of five buf_2 fanout buffers, and the chain's
+# path fell from above +0.25 ns on the estimates to -0.137 ns once routed; a sixth round buffers such slow
+# drivers on the fifth round's extraction (runs/run-23.rst).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -12,7 +15,7 @@
 # parasitics that the measurement before it extracted and routes what changed; its result is then measured.
 ECO_BUILD = build/eco
 ECO_VARIANT = eco
-ECO_ROUNDS = 5
+ECO_ROUNDS = 6
 ECO_THREADS = 12
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)

@@ -23,7 +23,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc \
+ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/eco_names.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc \
   constraints/twrx_synchronizers.sdc
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
@@ -31,7 +31,8 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
 $(FLOW_STAMPS)/eco_gds.sha: $(FLOW_STAMPS)/eco.sha $(GDS_INPUTS) flow-always
 	$(content_stamp)
 
-# Measurement of the routed die (round 0), then each round on the parasitics of the one before
+# Measurement of the routed die (round 0), then each round on the parasitics of the one before; the last round's
+# nets are then named apart from the instances (flow/eco_names.tcl), and the result is measured once more.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -45,7 +46,10 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	  $(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_$${round}_measure ECO_STAGE=$$round ECO_INPUT=$$input ECO_OUTPUT= \
 	    || exit 1; \
 	done
-	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).odb $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=6_0_eco_names \
+	  ECO_INPUT=$(abspath $(ECO_RESULTS))/eco_$(ECO_ROUNDS).odb ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=6_0_eco_final_measure ECO_STAGE=final \
+	  ECO_INPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_OUTPUT=
 	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_final.sdc
 	touch $@

@@ -3,14 +3,14 @@ Integration notes
 
 Kalgoorlie-TWRX is a 2,841.92 um square die in IHP SG13G2 with a ring of 60 pads around a 120 MHz core. These notes are for the board and system engineers who put it behind a down-converter and dual ADC, for the test engineers, and for the host software that drives it over the register ring. Ports, registers and record fields are defined in the document *Interface*.
 
-The die is not signed off. The figures below are those of eco-22, the routed die of the frozen RTL (route-17) after five ECO rounds, sealed and filled, and each names the run that gave it. The misses are listed under *Open items*.
+The die is not signed off: its last whole sign-off run, signoff-24, ends in SIGNOFF OPEN with only the routing item open, and release 1.0 has not been made. The figures below are those of eco-24, the routed die of the frozen RTL with the band-trunk clock tree (route-24) after six ECO rounds, sealed and filled, and each names the run that gave it. The misses are listed under *Open items*.
 
 Pads and bonding
 ----------------
 
 The die has 15 pads a side: 28 signal pads, six VDD/VSS pairs for the core and 20 IOVDD/IOVSS pads for the I/O ring. The ADC bus is on the west side, ``clk``, ``rst_n`` and ``pps`` in the middle of the south side, the register ring and ``scan_out`` on the east side, and ``test_mode``, ``scan_en``, ``bist_en`` and ``scan_in`` on the north side.
 
-The pad list (``doc/pad_list.csv``) gives every pad with its number, side, order on the side, name, function, pad cell, bond pad centre in die coordinates, and for signals the direction and drive. It is written from the routed database by ``make pad-list`` (``scripts/pad_list.tcl``), which also holds the layout to the pad table of the document *Kalgoorlie-TWRX specification* (section *Floorplan*) and fails on any difference in count, side, order, name or function. The committed list was made from eco-22's database and matches the table. Its bad case (``make pad-list-bad``) trades ``scan_out[3]`` with the IOVDD pad above it and must fail.
+The pad list (``doc/pad_list.csv``) gives every pad with its number, side, order on the side, name, function, pad cell, bond pad centre in die coordinates, and for signals the direction and drive. It is written from the routed database by ``make pad-list`` (``scripts/pad_list.tcl``), which also holds the layout to the pad table of the document *Kalgoorlie-TWRX specification* (section *Floorplan*) and fails on any difference in count, side, order, name or function. The committed list was made from eco-24's database and matches the table. Its bad case (``make pad-list-bad``) trades ``scan_out[3]`` with the IOVDD pad above it and must fail.
 
 Pads are numbered counter-clockwise from the north end of the west side, as a package's pins are counted from pin 1 at its top left. The order on a side runs in the direction of the specification's pad table, so on the west and north sides it counts against the numbers.
 
@@ -38,7 +38,7 @@ Pads are numbered counter-clockwise from the north end of the west side, as a pa
      - west to east
      - ``scan_in[3:0]`` (49 to 52), ``bist_en`` (53), ``scan_en`` (54), ``test_mode`` (55)
 
-The bond pads are 70 x 70 um (``bondpad_70x70``), with their pins on TopMetal2. Each sits between the seal ring and its pad cell, with its centre 105 um in from the die edge, and the centres along a side lie at a pitch of 146 to 147 um, from 393 um to 2,449 um from the die's corner. The pad cells are 80 um wide and 180 um deep, and each side's 2,201.92 um between the corner cells is shared evenly by its 15 pads, placed on whole microns, which is where the 1 um difference in pitch comes from. The bond pad figures are those of the pad list on eco-22.
+The bond pads are 70 x 70 um (``bondpad_70x70``), with their pins on TopMetal2. Each sits between the seal ring and its pad cell, with its centre 105 um in from the die edge, and the centres along a side lie at a pitch of 146 to 147 um, from 393 um to 2,449 um from the die's corner. The pad cells are 80 um wide and 180 um deep, and each side's 2,201.92 um between the corner cells is shared evenly by its 15 pads, placed on whole microns, which is where the 1 um difference in pitch comes from. The bond pad figures are those of the pad list on eco-24.
 
 Inputs use ``sg13g2_IOPadIn``. ``ring_sdo`` and ``ring_irq`` use the 4 mA pad (``sg13g2_IOPadOut4mA``) and ``scan_out`` the 16 mA pad (``sg13g2_IOPadOut16mA``). The timing assumes a load of 8 pF on ``ring_sdo`` and ``ring_irq`` and 12 pF on ``scan_out`` (a tester channel), and inputs driven by a source at least as strong as the kit's ``sg13g2_buf_8``.
 
@@ -205,17 +205,17 @@ Test modes
 Scan
 ~~~~
 
-With ``test_mode`` high, both clock muxes pass ``clk``, so every register of the die shifts and captures on one clock, and every reset follows ``rst_n``. The four chains run from ``scan_in`` on the north side to ``scan_out`` on the east side and hold 3,634 flops each (``make scan-sim`` on eco-22's final netlist), so a load takes 3,634 shift cycles, 182 us at 20 MHz. Capture is a ``clk`` pulse with ``scan_en`` low. Its paths between the core, ADC and ring trees are timed at the shift period only, so capture too runs at 20 MHz at most.
+With ``test_mode`` high, both clock muxes pass ``clk``, so every register of the die shifts and captures on one clock, and every reset follows ``rst_n``. The four chains run from ``scan_in`` on the north side to ``scan_out`` on the east side and hold 3,634 flops each (``make scan-sim`` on eco-24's final netlist), so a load takes 3,634 shift cycles, 182 us at 20 MHz. Capture is a ``clk`` pulse with ``scan_en`` low. Its paths between the core, ADC and ring trees are timed at the shift period only, so capture too runs at 20 MHz at most.
 
 Memory BIST
 ~~~~~~~~~~~
 
-In production test, raise ``bist_en`` with ``test_mode`` and ``scan_en`` low and a running ``clk``. BIST runs March C− on all seven SRAMs at the core clock, and ``scan_out[0]`` rises as BIST done after the number of cycles given in *Interface*, *Memory BIST* (about 43 us at 120 MHz). While ``bist_en`` is high, ``scan_out[0]`` is done and ``scan_out[1]`` is fail, and both hold until ``bist_en`` falls. They are levels rather than clocked outputs, and the tester reads fail once done has risen. ``BIST.SRAM_FAIL`` tells which SRAM failed. In the field, a ``BIST.START`` write runs the same test once every station is disabled. BIST passes on all seven SRAMs in the final-netlist simulation of signoff-22.
+In production test, raise ``bist_en`` with ``test_mode`` and ``scan_en`` low and a running ``clk``. BIST runs March C− on all seven SRAMs at the core clock, and ``scan_out[0]`` rises as BIST done after the number of cycles given in *Interface*, *Memory BIST* (about 43 us at 120 MHz). While ``bist_en`` is high, ``scan_out[0]`` is done and ``scan_out[1]`` is fail, and both hold until ``bist_en`` falls. They are levels rather than clocked outputs, and the tester reads fail once done has risen. ``BIST.SRAM_FAIL`` tells which SRAM failed. In the field, a ``BIST.START`` write runs the same test once every station is disabled. BIST passes on all seven SRAMs in the final-netlist simulation of signoff-24.
 
 Keep-out for the process monitor
 --------------------------------
 
-A 400 x 400 um square in the north-east corner of the core is kept for the test group's process and temperature monitor. On eco-22 it runs from x = 2,086.40 to 2,486.40 um and y = 2,087.24 to 2,487.24 um in die coordinates (the keep-out that the GDS step reads from the database). It holds no cells, SRAMs or rows, and Metal1 to Metal5 are blocked for routing and left free of fill, so those five layers stay empty for the monitor. TopMetal1 and TopMetal2 are not free. The core grid's stripes (6 um TopMetal1 at a 30 um pitch, 10 um TopMetal2 at a 60 um pitch) run across it, so that the monitor can take VDD and VSS from them later, and top-metal fill is drawn between them. The front-end fill (Activ and GatPoly) keeps 1.5 um clear of the keep-out.
+A 400 x 400 um square in the north-east corner of the core is kept for the test group's process and temperature monitor. On eco-24 it runs from x = 2,086.40 to 2,486.40 um and y = 2,087.24 to 2,487.24 um in die coordinates (the keep-out that the GDS step reads from the database). It holds no cells, SRAMs or rows, and Metal1 to Metal5 are blocked for routing and left free of fill, so those five layers stay empty for the monitor. TopMetal1 and TopMetal2 are not free. The core grid's stripes (6 um TopMetal1 at a 30 um pitch, 10 um TopMetal2 at a 60 um pitch) run across it, so that the monitor can take VDD and VSS from them later, and top-metal fill is drawn between them. The front-end fill (Activ and GatPoly) keeps 1.5 um clear of the keep-out.
 
 Measured power, drop and current density
 ----------------------------------------
@@ -228,53 +228,54 @@ Measured power, drop and current density
      - target
      - run
    * - power on the power-virus window
-     - 138.3 mW, of which 78.0 mW (56%) in the clock tree and 0.20 mW in the SRAMs
+     - 127.2 mW, of which 67.2 mW (53%) in the clock tree and 0.20 mW in the SRAMs
      -
-     - signoff-22 power, on eco-22
+     - signoff-24 power, on eco-24
    * - static drop at 1.25 times that power, VDD
-     - 10.02 mV, at (762.7, 1750.1) um
+     - 8.44 mV, at (1410.5, 1462.4) um
      - 24 mV
-     - signoff-22 ir, on eco-22
+     - signoff-24 ir, on eco-24
    * - static rise at 1.25 times that power, VSS
-     - 7.27 mV, at (757.7, 1753.5) um
+     - 6.25 mV, at (1427.0, 2154.6) um
      - 24 mV
-     - signoff-22 ir, on eco-22
+     - signoff-24 ir, on eco-24
    * - DC current density at 1.25 times that power
-     - at most 54.1% of the limit on Metal1, every other layer under 18%
+     - at most 28.5% of 70% of the limit (20% of the limit) on Metal1, every other layer under 25% of 70%
      - under 70% of the limit
-     - ``make current-density`` on signoff-22's currents
+     - ``make current-density`` on signoff-24's currents
    * - drop at the clock cells at 1.25 times that power
-     - up to 17.29 mV
+     - up to 14.68 mV
      -
-     - ``make derated-timing`` on signoff-22
+     - ``make derated-timing`` on signoff-24
    * - clock insertion from the ``clk`` pad
-     - at most 3.088 ns (slow)
+     - at most 2.731 ns (slow)
      - 3.5 ns
-     - ``make clock-report`` on signoff-22
+     - ``make clock-report`` on signoff-24
+   * - core skew
+     - 0.467 ns at slow, 0.278 ns typical, 0.187 ns fast
+     - 0.6 ns
+     - ``make clock-report`` on signoff-24
 
-The drop check runs at the virus run's own power, 8.02 mV on VDD and 5.82 mV on VSS, and a static drop scales with current, so the map in runs/pictures (``make picture-ir``) shows it at 1.25 times that power against the 24 mV limit. Both worst points lie about 760 um from the die's west edge at y = 1,750 um, in the lanes' logic beside a clock buffer of the core tree (``clkbuf_7_42__f_core_clk``). The SRAM share is that of the kit's SRAM power tables, which give under 0.2 pJ for a clock edge. Note that the power is that of the testbench's virus workload, which keeps every context, SRAM and the loop engine at its highest rate.
+The drop check runs at the virus run's own power, 6.75 mV on VDD and 5.00 mV on VSS, and a static drop scales with current, so the map in runs/pictures (``make picture-ir``) shows it at 1.25 times that power against the 24 mV limit. The worst VDD point lies in the middle channel at the middle band's tap, beside the register tree's first buffer there (``clkbuf_0_clk_band1_tap_regs``), and the worst VSS point in the same channel at the top band's tap height. The SRAM share is that of the kit's SRAM power tables, which give under 0.2 pJ for a clock edge. Note that the power is that of the testbench's virus workload, which keeps every context, SRAM and the loop engine at its highest rate.
 
 Timing
 ------
 
-Setup, hold, recovery and removal are met in the functional, scan shift and BIST modes at every corner on sign-off's extracted parasitics (signoff-22): setup +0.104 ns at the slow corner and hold +0.072 ns at the fast one. With every clock buffer and clock gate derated by its own static drop at 1.25 times the virus power, setup keeps +0.100 ns and hold +0.071 ns (``make derated-timing``). No pin is over its slew, load or fanout limit, and no clock pin is over 150 ps at the typical corner.
+Setup, hold, recovery and removal are met in the functional, scan shift and BIST modes at every corner on sign-off's extracted parasitics (signoff-24): setup +0.166 ns at the slow corner and hold +0.082 ns at the fast one. With every clock buffer and clock gate derated by its own static drop at 1.25 times the virus power, setup keeps +0.165 ns and hold +0.081 ns (``make derated-timing``). No pin is over its slew, load or fanout limit, and no clock pin is over 150 ps at the typical corner.
 
 Open items
 ----------
 
-These misses stand open against eco-22, the layout of the last whole sign-off run, which has the flow's earlier clock tree.
+This item stands open against eco-24, the layout of signoff-24.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure on eco-22
+     - figure on eco-24
      - target
-   * - core skew
-     - 1.200 ns at slow, 0.877 ns typical, 0.683 ns fast (``make clock-report`` on signoff-22); the band-trunk tree that the flow now builds reads 0.469 ns at slow and 0.180 ns at fast on its routed die, route-24, with the ECO stage's extraction, and has not yet been signed off
-     - 0.6 ns
    * - signals on Metal1 to Metal5
-     - no signal wire above Metal5 (``make signal-layers``), but the 28 signal ports are the bond pads on TopMetal2, which the sign-off rule counts
+     - no signal or clock wire or via above Metal5 on 100,194 nets (``make signal-layers`` on signoff-24), but the 28 signal ports are the bond pads on TopMetal2, which sign-off's top_layer item counts
      - no signal above Metal5
 
-The second item is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. The skew miss leaves the timing met at every corner, since the paths are timed with the real clock arrivals. It came from the clock tree, whose nets detoured round the SRAM rows, so it needed a new tree and a new routed die rather than an ECO; that tree is the band-trunk tree of the specification's clock section. Its power, drop, current density, derated timing and netlist simulations have not yet been measured, since no whole sign-off run has been made on it; it clones the clock gates into groups of two registers instead of four (5,050 clones), so the clock tree's share of the power is likely to grow.
+It is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. Release 1.0, with its ``--release`` run, has not been made.

@@ -142,3 +142,68 @@ layout, measured once more, gives the same figures with no STA-1652 warning::
 The rounds themselves still measured with those nets partially unannotated, and the names are given where the
 reset trees and the drive buffers are made only after the last round; naming them apart where they are made
 needs the stage to run again.
+
+signoff-24: the whole run on eco-24
+-----------------------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` of b0e38b2 on eco-24, started once the six-round stage and its
+net names were in place (a first start on the unrenamed layout was stopped during the stream-out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-22 (eco-22, the flow's tree)
+     - signoff-24 (eco-24, band-trunk tree)
+   * - setup, slow, func and bist
+     - +0.104 ns
+     - +0.166 ns
+   * - setup, typical / fast
+     - +2.568 / +3.391 ns
+     - +2.434 / +3.296 ns
+   * - hold, slow / typical / fast (every mode)
+     - +0.123 / - / +0.072 ns
+     - +0.296 / +0.162 / +0.082 ns
+   * - slack, electrical, clocks items
+     - pass
+     - pass (60, 28 and 27 items)
+   * - static drop at the virus power, VDD / VSS
+     - 8.02 / 5.82 mV
+     - 6.75 / 5.00 mV
+   * - lvs, gatesim, mutants
+     - pass
+     - pass (26 of 26, 24 of 24, 2 of 2)
+
+The stage's own extraction and sign-off's agree on setup at slow (+0.166 ns both), where the third round of eco-21 had
+lost 0.117 ns between them. The worst setup path of func and bist runs in lane 2, from the NCO select register
+``u_core/u_lane2/u_select_nco/select[2]`` to ``u_core/u_lane2/m_lead[0]`` (runs/signoff-24-paths.txt).
+
+Our own checks on its output, each run on the run's own layout, parasitics and drop files:
+
+- core skew 0.467 / 0.278 / 0.187 ns at slow / typical / fast against 0.6 ns, insertion at most 2.731 ns
+  against 3.5 ns, and every SRAM clocked ahead of its first read-data register, by 0.749 / 0.466 / 0.301 ns
+  at the least (``make clock-report``); signoff-22 had missed skew at 1.200 / 0.877 / 0.683 ns;
+- current density at most 28.5% of 70% of the limit (Metal1, VSS), every other layer under 25%
+  (``make current-density``);
+- derated timing: setup +0.165 ns and hold +0.081 ns with every clock cell derated by its own drop at 1.25
+  times the virus power, up to 14.68 mV (``make derated-timing``, runs/signoff-24-derated.txt);
+- the four-state reset check in func and bist, the scan shift (4 x 3,634 flops), the pad list (60 pads match)
+  and signals on Metal1 to Metal5 (no shape above Metal5 on 100,194 nets) pass.
+- each bad case fails as it must.
+
+Power on the virus window is 127.2 mW, 67.2 mW (52.8%) of it in the clock tree and 0.20 mW in the SRAMs
+(signoff-22: 138.3 and 78.0 mW), and at 1.25 times it the drop is 8.44 mV on VDD at (1410.5, 1462.4) um,
+beside the middle band's first register-tree buffer in the trunk channel, and 6.25 mV on VSS
+(runs/pictures/ir_map.png). The DRC's decks ran in parallel parts this time and passed after 2 h 45 min (the
+892 Pad.fR markers of the kit's pads aside, which the check notes and does not count), and the run ended::
+
+    PASS  drc          3 of 3 items passed, 9918 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN twrx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+``make own-checks`` then passed, with each bad case failing, and ``make signoff`` exited 0. The routing item
+is the top_layer tool: row, now the one row in signoff/pending; the skew row is gone, since skew is met at
+all three corners on sign-off's extraction. ``--record`` wrote runs/signoff.csv. CI (``.ci/run``) on a clean
+clone of b0e38b2 with an empty HOME passed in 712 s, beside the sign-off run.
+
+Not made in this run: the ``--release`` run (a whole run of its own, about three hours), and so no tag.

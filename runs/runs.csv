@@ -56,3 +56,4 @@ grt-24,2026-12-24,de3cc36,global_route,-0.72,-7.41,0.01,0,,4545083,,,bands and s
 route-24,2026-12-24,de3cc36,detail_route,-1.053,-418.4,0.076,0,0,4545083,,,band-trunk tree; 14 threads, no violations after the fourth iteration (37 min); ECO round-0 extraction: setup -1.053 ns, recovery -0.163 ns, 2 slew, 33 load and 3 fanout pins; skew 0.469 ns at slow and 0.180 ns at fast, insertion 2.720 ns, SRAMs 0.733 ns or more ahead; routing top_layer again the 28 bond-pad ports
 eco-24a,2026-12-24,4724f8f,eco,0.131,0.0,0.083,,0,4545083,,,first ECO start on route-24 stopped after round 2: round 1 -0.977 ns, round 2 +0.131 ns; hold met; 0 slew and 0 load pins; three adder nets with nine loads each kept, which the timer's own fanout check does not list; a second start with set_max_fanout 8 gave the same first round and was stopped
 eco-24,2026-12-24,b0e38b2,eco,0.166,0.0,0.083,,0,4545083,,,six ECO rounds on route-24 at 12 threads: -1.053 (route-24) / -0.929 / +0.046 / +0.125 / +0.192 / -0.137 / +0.166 ns setup at slow; three adder nets over the fanout limit split by driver clones in round 1; round 5 added a buf_2 stage after a net whose antenna diodes the timer counted as loads; round 6 buffered the chain; 2807 nets renamed apart from instances (STA-1652 gone); hold, slew, load and fanout met
+signoff-24,2026-12-24,b0e38b2,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,make signoff JOBS=8 --record on eco-24: SIGNOFF OPEN with only routing top_layer (tool row) open; lvs gatesim mutants ir power drc pass; own checks pass: skew 0.467/0.278/0.187 ns insertion 2.731 ns; derated +0.165/+0.081 ns; power 127.2 mW; drop 6.75/5.00 mV

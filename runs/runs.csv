@@ -57,3 +57,6 @@ route-24,2026-12-24,de3cc36,detail_route,-1.053,-418.4,0.076,0,0,4545083,,,band-
 eco-24a,2026-12-24,4724f8f,eco,0.131,0.0,0.083,,0,4545083,,,first ECO start on route-24 stopped after round 2: round 1 -0.977 ns, round 2 +0.131 ns; hold met; 0 slew and 0 load pins; three adder nets with nine loads each kept, which the timer's own fanout check does not list; a second start with set_max_fanout 8 gave the same first round and was stopped
 eco-24,2026-12-24,b0e38b2,eco,0.166,0.0,0.083,,0,4545083,,,six ECO rounds on route-24 at 12 threads: -1.053 (route-24) / -0.929 / +0.046 / +0.125 / +0.192 / -0.137 / +0.166 ns setup at slow; three adder nets over the fanout limit split by driver clones in round 1; round 5 added a buf_2 stage after a net whose antenna diodes the timer counted as loads; round 6 buffered the chain; 2807 nets renamed apart from instances (STA-1652 gone); hold, slew, load and fanout met
 signoff-24,2026-12-24,b0e38b2,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,make signoff JOBS=8 --record on eco-24: SIGNOFF OPEN with only routing top_layer (tool row) open; lvs gatesim mutants ir power drc pass; own checks pass: skew 0.467/0.278/0.187 ns insertion 2.731 ns; derated +0.165/+0.081 ns; power 127.2 mW; drop 6.75/5.00 mV
+routing-25,2026-12-24,6960dfa,signoff,,,,,,,,,signoff run --only routing on eco-24 with signoff 1.6d: top_layer still reads the 28 signal ports at their bond pads on TopMetal2 (router wire on TopMetal1 and TopMetal2: 0 um); tool row kept
+release-25,2026-12-24,6960dfa,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,signoff run --release -j 4 on eco-24: SIGNOFF FAIL with 29 passed and only routing (the top_layer tool row) failed; record 19 of 19 within 2%; DRC main and density decks only (extra rules not run in a release of over 10000 cells) 2459 s; whole run 65 min
+repro-25,2026-12-24,6960dfa,final,,,,,,,,,make final from an empty build in a fresh clone (1 h 50 min): 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final odb and 6_final def and v byte-equal to route-24's; SPEF differs only in its DATE line

@@ -3,7 +3,7 @@ Integration notes
 
 Kalgoorlie-TWRX is a 2,841.92 um square die in IHP SG13G2 with a ring of 60 pads around a 120 MHz core. These notes are for the board and system engineers who put it behind a down-converter and dual ADC, for the test engineers, and for the host software that drives it over the register ring. Ports, registers and record fields are defined in the document *Interface*.
 
-The die is not signed off: its last whole sign-off run, signoff-24, ends in SIGNOFF OPEN with only the routing item open, and release 1.0 has not been made. The figures below are those of eco-24, the routed die of the frozen RTL with the band-trunk clock tree (route-24) after six ECO rounds, sealed and filled, and each names the run that gave it. The misses are listed under *Open items*.
+The die is not signed off. These notes are those of release 1.0, which rests on signoff-25: a ``make signoff`` of 6960dfa in a fresh clone, which made the ECO stage, the GDS and the sign-off run again and ends in SIGNOFF OPEN with only the routing item open. The release run (``signoff run --release``, release-25) ends in SIGNOFF FAIL on that item alone. The figures below are those of eco-24, the routed die of the frozen RTL with the band-trunk clock tree (route-24) after six ECO rounds, sealed and filled, and each names the run that gave it. The misses are listed under *Open items*.
 
 Pads and bonding
 ----------------
@@ -210,7 +210,7 @@ With ``test_mode`` high, both clock muxes pass ``clk``, so every register of the
 Memory BIST
 ~~~~~~~~~~~
 
-In production test, raise ``bist_en`` with ``test_mode`` and ``scan_en`` low and a running ``clk``. BIST runs March C− on all seven SRAMs at the core clock, and ``scan_out[0]`` rises as BIST done after the number of cycles given in *Interface*, *Memory BIST* (about 43 us at 120 MHz). While ``bist_en`` is high, ``scan_out[0]`` is done and ``scan_out[1]`` is fail, and both hold until ``bist_en`` falls. They are levels rather than clocked outputs, and the tester reads fail once done has risen. ``BIST.SRAM_FAIL`` tells which SRAM failed. In the field, a ``BIST.START`` write runs the same test once every station is disabled. BIST passes on all seven SRAMs in the final-netlist simulation of signoff-24.
+In production test, raise ``bist_en`` with ``test_mode`` and ``scan_en`` low and a running ``clk``. BIST runs March C− on all seven SRAMs at the core clock, and ``scan_out[0]`` rises as BIST done after the number of cycles given in *Interface*, *Memory BIST* (about 43 us at 120 MHz). While ``bist_en`` is high, ``scan_out[0]`` is done and ``scan_out[1]`` is fail, and both hold until ``bist_en`` falls. They are levels rather than clocked outputs, and the tester reads fail once done has risen. ``BIST.SRAM_FAIL`` tells which SRAM failed. In the field, a ``BIST.START`` write runs the same test once every station is disabled. BIST passes on all seven SRAMs in the final-netlist simulation of signoff-25.
 
 Keep-out for the process monitor
 --------------------------------
@@ -230,43 +230,43 @@ Measured power, drop and current density
    * - power on the power-virus window
      - 127.2 mW, of which 67.2 mW (53%) in the clock tree and 0.20 mW in the SRAMs
      -
-     - signoff-24 power, on eco-24
+     - signoff-25 power, on eco-24
    * - static drop at 1.25 times that power, VDD
      - 8.44 mV, at (1410.5, 1462.4) um
      - 24 mV
-     - signoff-24 ir, on eco-24
+     - signoff-25 ir, on eco-24
    * - static rise at 1.25 times that power, VSS
      - 6.25 mV, at (1427.0, 2154.6) um
      - 24 mV
-     - signoff-24 ir, on eco-24
+     - signoff-25 ir, on eco-24
    * - DC current density at 1.25 times that power
      - at most 28.5% of 70% of the limit (20% of the limit) on Metal1, every other layer under 25% of 70%
      - under 70% of the limit
-     - ``make current-density`` on signoff-24's currents
+     - ``make current-density`` on signoff-25's currents
    * - drop at the clock cells at 1.25 times that power
      - up to 14.68 mV
      -
-     - ``make derated-timing`` on signoff-24
+     - ``make derated-timing`` on signoff-25
    * - clock insertion from the ``clk`` pad
      - at most 2.731 ns (slow)
      - 3.5 ns
-     - ``make clock-report`` on signoff-24
+     - ``make clock-report`` on signoff-25
    * - core skew
      - 0.467 ns at slow, 0.278 ns typical, 0.187 ns fast
      - 0.6 ns
-     - ``make clock-report`` on signoff-24
+     - ``make clock-report`` on signoff-25
 
 The drop check runs at the virus run's own power, 6.75 mV on VDD and 5.00 mV on VSS, and a static drop scales with current, so the map in runs/pictures (``make picture-ir``) shows it at 1.25 times that power against the 24 mV limit. The worst VDD point lies in the middle channel at the middle band's tap, beside the register tree's first buffer there (``clkbuf_0_clk_band1_tap_regs``), and the worst VSS point in the same channel at the top band's tap height. The SRAM share is that of the kit's SRAM power tables, which give under 0.2 pJ for a clock edge. Note that the power is that of the testbench's virus workload, which keeps every context, SRAM and the loop engine at its highest rate.
 
 Timing
 ------
 
-Setup, hold, recovery and removal are met in the functional, scan shift and BIST modes at every corner on sign-off's extracted parasitics (signoff-24): setup +0.166 ns at the slow corner and hold +0.082 ns at the fast one. With every clock buffer and clock gate derated by its own static drop at 1.25 times the virus power, setup keeps +0.165 ns and hold +0.081 ns (``make derated-timing``). No pin is over its slew, load or fanout limit, and no clock pin is over 150 ps at the typical corner.
+Setup, hold, recovery and removal are met in the functional, scan shift and BIST modes at every corner on sign-off's extracted parasitics (signoff-25): setup +0.166 ns at the slow corner and hold +0.082 ns at the fast one. With every clock buffer and clock gate derated by its own static drop at 1.25 times the virus power, setup keeps +0.165 ns and hold +0.081 ns (``make derated-timing``). No pin is over its slew, load or fanout limit, and no clock pin is over 150 ps at the typical corner.
 
 Open items
 ----------
 
-This item stands open against eco-24, the layout of signoff-24.
+This item stands open against eco-24, the layout of signoff-25 and of the release run release-25.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ This item stands open against eco-24, the layout of signoff-24.
      - figure on eco-24
      - target
    * - signals on Metal1 to Metal5
-     - no signal or clock wire or via above Metal5 on 100,194 nets (``make signal-layers`` on signoff-24), but the 28 signal ports are the bond pads on TopMetal2, which sign-off's top_layer item counts
+     - no signal or clock wire or via above Metal5 on 100,194 nets (``make signal-layers`` on signoff-25), but the 28 signal ports are the bond pads on TopMetal2, which sign-off's top_layer item counts
      - no signal above Metal5
 
-It is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. Release 1.0, with its ``--release`` run, has not been made.
+It is a limit that counts the bond pads as signal wiring, and the layout meets the specification's rule itself. The item was run again with signoff 1.6d on eco-24 (routing-25) and reported the same 28 ports. Release 1.0 rests on signoff-25; its ``--release`` run (release-25) ends in SIGNOFF FAIL on this item alone, since a release run allows no open item, so the die is not signed off by the sign-off command.

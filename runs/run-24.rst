@@ -85,3 +85,40 @@ results equal the ones that signoff-25 started from, byte for byte (MD5): 2_floo
 4_cts.odb, 5_1_grt.odb, 5_route.odb, 6_final.odb, 6_final.def and 6_final.v. Its 6_final.spef differs only in
 its ``*DATE`` line. With signoff-25, the whole chain from the committed files to the signed-off layout has
 thus been made twice on this machine, in two parts.
+
+signoff-25: the sign-off run and the own checks
+-----------------------------------------------
+
+The whole run (``-j 8``, the kit's extra DRC rules included) ended::
+
+    PASS  lvs          26 of 26 items passed, 1798 s
+    PASS  ir           2 of 2 items passed, 2111 s
+    PASS  gatesim      24 of 24 items passed, 2438 s
+    PASS  mutants      2 of 2 items passed, 2489 s
+    PASS  drc          3 of 3 items passed, 10696 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN twrx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of its report equals signoff-24's but the RTL simulation's time (15.6 s against 15.8 s): setup
++0.166 ns (slow, func and bist) and +2.434 ns typical, hold +0.082 ns (fast), power 127.2 mW with 67.2 mW in
+the clock tree and 0.20 mW in the SRAMs, drop 6.75 mV on VDD and 5.00 mV on VSS at the virus power, 0 router
+violations and 0 DRC markers counted (863 rules; the 892 Pad.fR markers of the kit's pads are not counted, as
+before). The record item compares the run's 19 main figures with runs/signoff.csv, which signoff-24 wrote,
+and all lie within 2%; so runs/signoff.csv, runs/signoff-24-paths.txt and runs/signoff-24-derated.txt stand
+for signoff-25 as well. ``make own-checks`` then ran on the run's own output, first by hand during the DRC
+and then as the last step of ``make signoff``, and gave the figures of signoff-24 both times: core skew
+0.467 / 0.278 / 0.187 ns and insertion at most 2.731 ns, SRAM margins at least 0.749 / 0.466 / 0.301 ns,
+current density at most 28.5% of 70% of the limit (Metal1, VSS), derated setup +0.165 ns and hold +0.081 ns
+with clock cells dropping up to 14.68 mV, the four-state reset check, the scan shift, the pad list (60 pads)
+and signals on Metal1 to Metal5 (100,194 nets) passing, and each bad case failing. ``make signoff`` ended
+without an error, and the fresh clone's tracked files were unchanged after it (doc/pad_list.csv included).
+
+CI (``.ci/run``) on a fresh clone of 3215b2d with an empty HOME passed in 785 s.
+
+Release 1.0
+-----------
+
+Tagged v1.0 on the commit that adds this record's end and the README's release section. It rests on
+signoff-25, the ``make signoff`` of 6960dfa; the commits after it change records and notes only. Its
+release run, release-25, ends in SIGNOFF FAIL on the top_layer tool: row alone.

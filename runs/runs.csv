@@ -60,3 +60,4 @@ signoff-24,2026-12-24,b0e38b2,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,
 routing-25,2026-12-24,6960dfa,signoff,,,,,,,,,signoff run --only routing on eco-24 with signoff 1.6d: top_layer still reads the 28 signal ports at their bond pads on TopMetal2 (router wire on TopMetal1 and TopMetal2: 0 um); tool row kept
 release-25,2026-12-24,6960dfa,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,signoff run --release -j 4 on eco-24: SIGNOFF FAIL with 29 passed and only routing (the top_layer tool row) failed; record 19 of 19 within 2%; DRC main and density decks only (extra rules not run in a release of over 10000 cells) 2459 s; whole run 65 min
 repro-25,2026-12-24,6960dfa,final,,,,,,,,,make final from an empty build in a fresh clone (1 h 50 min): 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final odb and 6_final def and v byte-equal to route-24's; SPEF differs only in its DATE line
+signoff-25,2026-12-24,6960dfa,signoff,0.166,0.0,0.082,,0,4544571,1933915,103177,make signoff JOBS=8 in a fresh clone (build seeded with route-24 stages; ECO six rounds GDS sign-off and own checks rerun): layout byte-equal to eco-24 (GDS but date stamps); SIGNOFF OPEN 29 passed only routing top_layer (tool row) open; record 19 of 19; DRC 10696 s; own checks pass with signoff-24 figures

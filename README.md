@@ -4,9 +4,15 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is eco-24, the routed die of the band-trunk tree after the ECO stage's six rounds (b0e38b2), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-24 and the IR map of signoff-24 at 1.25 times the virus power.
+The picture is eco-24, the routed die of the band-trunk tree after the ECO stage's six rounds (b0e38b2; made again, equal, by signoff-25 from 6960dfa), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-24 and the IR map of signoff-24 at 1.25 times the virus power.
 
-**Status: not signed off.** The whole `make signoff` of b0e38b2 (signoff-24, runs/run-23.rst) judges eco-24, route-24 of the band-trunk clock tree (our own trunk up the middle channel to one tap per band of logic) after six ECO rounds. Setup is +0.166 ns at slow and hold +0.082 ns at fast in every mode; recovery, removal, slew, load, fanout and clock slew are met; lvs, gatesim, mutants, ir, power and antenna pass; the DRC: every rule item of the main, density and extra decks passes; the verdict is SIGNOFF OPEN with only the routing item open. Our own checks pass: core skew 0.467 / 0.278 / 0.187 ns at slow / typical / fast against 0.6 ns (the earlier tree missed it at 1.200 ns), insertion at most 2.731 ns, derated timing, current density, the four-state reset check, the scan shift, the pad list and signals on Metal1 to Metal5. The routing top_layer item stays open as a tool: row, with the own check signal-layers in its place; it is the one row in signoff/pending. Release 1.0 has not been made: its `--release` run is still to come. Weaknesses of the ECO stage that stay open (runs/run-23.rst): the timer counts antenna diodes as fanout, so a late round can add a needless slow buffer (round 5 of eco-24 fell from +0.192 to -0.137 ns so, and round 6 repaired it), and the reset trees and drive buffers are named like their nets until the last round, so the rounds measure those nets partially unannotated.
+**Status: release 1.0 (tag v1.0), not signed off.** Release 1.0 rests on the `make signoff` of 6960dfa in a fresh clone (signoff-25, runs/run-24.rst). That run made the ECO stage's six rounds, the net renaming, the sealed and filled GDS, the whole sign-off run and `make own-checks` again from the committed files, and its layout equals eco-24 of signoff-24 (same DEF, netlist and database; the GDS differs only in its date stamps). Its build began with the synthesis-to-routing results of route-24, whose content stamps matched, so make did not redo them; a `make final` from an empty build in a second fresh clone (repro-25) gave the same placed, clocked, globally routed and routed databases, byte for byte. Setup is +0.166 ns at slow and hold +0.082 ns at fast in every mode; recovery, removal, slew, load, fanout and clock slew are met; lvs, gatesim, mutants, ir, power, antenna and every rule item of the main, density and extra DRC decks pass; the verdict is SIGNOFF OPEN with only the routing item open. Our own checks pass: core skew 0.467 / 0.278 / 0.187 ns at slow / typical / fast against 0.6 ns (the earlier tree missed it at 1.200 ns), insertion at most 2.731 ns, derated timing, current density, the four-state reset check, the scan shift, the pad list and signals on Metal1 to Metal5. The routing top_layer item stays open as a tool: row, with the own check signal-layers in its place; it is the one row in signoff/pending, and tried again with signoff 1.6d (routing-25) it still reads the 28 signal ports at their bond pads on TopMetal2. The release run, `signoff run signoff/twrx_chip.toml --release` on the same layout (release-25), ends in **SIGNOFF FAIL** with 29 checks passed and only routing failed, on that row, since a release run allows no open item. Weaknesses of the ECO stage that stay open (runs/run-23.rst): the timer counts antenna diodes as fanout, so a late round can add a needless slow buffer (round 5 of eco-24 fell from +0.192 to -0.137 ns so, and round 6 repaired it), and the reset trees and drive buffers are named like their nets until the last round, so the rounds measure those nets partially unannotated.
+
+## Release 1.0
+
+- Tag `v1.0`, on the commit that adds this section. It rests on the `make signoff` run of commit 6960dfa (signoff-25), whose design, flow and sign-off files the tagged commit leaves unchanged; the tagged commit adds only records and notes.
+- `signoff run signoff/twrx_chip.toml --release` (release-25): SIGNOFF FAIL, 29 checks passed, routing failed on its top_layer item alone (the tool: row). The die is therefore not signed off by the sign-off command.
+- Hand-off views: `make signoff`, then `make views` (GDS with seal ring and fill, LEF, Liberty and SPEF for each corner, netlist, the mode SDCs and the derated timing report in `build/views/`); the pad list is doc/pad_list.csv (`make pad-list`), the hand-off notes doc/integration.rst.
 
 ## Targets and results
 
@@ -15,32 +21,32 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,058 in the flow's synthesis of the frozen RTL, 14,548 registers | runs/synthesis.rst (5a3afce), run-14 (864a420) |
-| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff-24 bench, `virus` (b0e38b2) |
-| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff-24 bench, `track` (b0e38b2) |
-| bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults` included | signoff-24 bench |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | signoff-24 mutants |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | signoff-24 coverage |
-| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-24 gatesim on eco-24 |
-| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-24 |
+| sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | signoff-25 bench, `virus` (6960dfa) |
+| carrier loop latency | at most 16 cycles without contention | 13 cycles | signoff-25 bench, `track` (6960dfa) |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults` included | signoff-25 bench |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | signoff-25 mutants |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | signoff-25 coverage |
+| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-25 gatesim on eco-24 |
+| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-25 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
-| setup and hold, routed, every mode and corner | met | met: setup +0.166 ns (func and bist, slow), hold +0.082 ns (every mode, fast), recovery and removal met; signoff-22 (the earlier tree) +0.104 / +0.072 ns, signoff-17 -2.174 ns on 583 endpoints | signoff-24 (b0e38b2, eco-24) |
-| electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit (signoff-17: 14 and 33 pins; route-24 before the ECO: 2, 33 and 3) | signoff-24 |
-| clock slew | 150 ps at the typical corner | met: no clock pin over (signoff-17: 5 pins, 511 ps) | signoff-24 |
+| setup and hold, routed, every mode and corner | met | met: setup +0.166 ns (func and bist, slow), hold +0.082 ns (every mode, fast), recovery and removal met; signoff-22 (the earlier tree) +0.104 / +0.072 ns, signoff-17 -2.174 ns on 583 endpoints | signoff-25 (6960dfa, eco-24) |
+| electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit (signoff-17: 14 and 33 pins; route-24 before the ECO: 2, 33 and 3) | signoff-25 |
+| clock slew | 150 ps at the typical corner | met: no clock pin over (signoff-17: 5 pins, 511 ps) | signoff-25 |
 | global routing | no overflow | none; 9.16 m of wire | grt-17 (4f3fcf7) |
-| detailed routing, DRC of the router | clean | route-24: no violations and no antenna violations by the router's check (37 minutes at 14 threads); each of the six ECO rounds routed with none, and sign-off's antenna check passes | route-24, eco-24, signoff-24 |
-| LVS | clean | passes, 26 of 26 items | signoff-24 lvs |
-| DRC of the kit's decks | clean | eco-24: every rule item of the main, density and extra decks passes; eco-22: every rule item passed (signoff-22); Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-24 drc, signoff-22 drc |
-| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 100,194 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-24 |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.467 ns at slow, 0.278 ns typical, 0.187 ns fast, insertion at most 2.731 ns (band-trunk tree); the earlier tree missed skew at 1.200 / 0.877 / 0.683 ns on signoff-22 | `make clock-report` on signoff-24 |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.749 ns at the least at slow, 0.466 ns typical and 0.301 ns fast | `make clock-report` on signoff-24 |
-| power | on the power-virus window | 127.2 mW, of which 67.2 mW (52.8%) in the clock tree and 0.20 mW in the SRAMs (the kit's SRAM power tables) | signoff-24 power |
-| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 6.75 mV (0.56%) and VSS 5.00 mV at the virus power, so 8.44 and 6.25 mV at 1.25 times it | signoff-24 ir, runs/pictures/ir_map.png |
-| DC current density | under 70% of the limit at 1.25 x | met: at most 28.5% of 70% of the limit (Metal1), every other layer under 25% | `make current-density` on signoff-24 |
-| derated timing | met with each clock cell derated by its own drop | met: setup +0.165 ns and hold +0.081 ns with every clock cell derated by its drop at 1.25 times the virus power (up to 14.68 mV) | `make derated-timing` on signoff-24, runs/signoff-24-derated.txt |
+| detailed routing, DRC of the router | clean | route-24: no violations and no antenna violations by the router's check (37 minutes at 14 threads); each of the six ECO rounds routed with none, and sign-off's antenna check passes | route-24, eco-24, signoff-25 |
+| LVS | clean | passes, 26 of 26 items | signoff-25 lvs |
+| DRC of the kit's decks | clean | eco-24: every rule item of the main, density and extra decks passes; eco-22: every rule item passed (signoff-22); Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc, signoff-22 drc |
+| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 100,194 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-25 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.467 ns at slow, 0.278 ns typical, 0.187 ns fast, insertion at most 2.731 ns (band-trunk tree); the earlier tree missed skew at 1.200 / 0.877 / 0.683 ns on signoff-22 | `make clock-report` on signoff-25 |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.749 ns at the least at slow, 0.466 ns typical and 0.301 ns fast | `make clock-report` on signoff-25 |
+| power | on the power-virus window | 127.2 mW, of which 67.2 mW (52.8%) in the clock tree and 0.20 mW in the SRAMs (the kit's SRAM power tables) | signoff-25 power |
+| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 6.75 mV (0.56%) and VSS 5.00 mV at the virus power, so 8.44 and 6.25 mV at 1.25 times it | signoff-25 ir, runs/pictures/ir_map.png |
+| DC current density | under 70% of the limit at 1.25 x | met: at most 28.5% of 70% of the limit (Metal1), every other layer under 25% | `make current-density` on signoff-25 |
+| derated timing | met with each clock cell derated by its own drop | met: setup +0.165 ns and hold +0.081 ns with every clock cell derated by its drop at 1.25 times the virus power (up to 14.68 mV) | `make derated-timing` on signoff-25, runs/signoff-25-derated.txt |
 | four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on eco-24 |
 | scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on eco-24 |
-| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-24 |
-| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-24 |
+| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-25 |
+| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-25 |
 | pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on eco-24 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |

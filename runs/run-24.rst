@@ -2,7 +2,7 @@ run-24: the release run, the routing item tried again, and the whole sign-off fr
 =====================================================================================================
 
 signoff-24 (runs/run-23.rst) signed off eco-24 with one ``make signoff`` on this machine's build, in which the
-sixth ECO round had been run by hand with the stage's own command line. This run records three runs of
+sixth ECO round had been run outside make, with the stage's own command line. This run records three runs of
 6960dfa, the commit after signoff-24 (records and notes only, so the same design, flow and sign-off
 configuration as b0e38b2): the routing item tried again (routing-25), the ``--release`` run (release-25), and
 a ``make signoff`` in a fresh clone (eco-25 and signoff-25), in which the ECO stage, the GDS and the sign-off
@@ -73,7 +73,7 @@ builds)::
 
 and the layout is eco-24's, byte for byte: eco_6.odb, 6_1_fill.odb, 6_final.def and 6_final.v have the same
 MD5 in both builds. The two 6_final.gds differ in 1,842 bytes, all of them in the date fields: of 19,605,653
-GDS records, 307 differ, every one a BGNLIB or BGNSTR record. So the sixth round that had been run by hand
+GDS records, 307 differ, every one a BGNLIB or BGNSTR record. So the sixth round that had been run outside make
 for signoff-24 is what the stage's own make recipe gives, and release-25 judged this same layout.
 
 repro-25: the stages before the ECO from an empty build
@@ -106,7 +106,7 @@ the clock tree and 0.20 mW in the SRAMs, drop 6.75 mV on VDD and 5.00 mV on VSS 
 violations and 0 DRC markers counted (863 rules; the 892 Pad.fR markers of the kit's pads are not counted, as
 before). The record item compares the run's 19 main figures with runs/signoff.csv, which signoff-24 wrote,
 and all lie within 2%; so runs/signoff.csv, runs/signoff-24-paths.txt and runs/signoff-24-derated.txt stand
-for signoff-25 as well. ``make own-checks`` then ran on the run's own output, first by hand during the DRC
+for signoff-25 as well. ``make own-checks`` then ran on the run's own output, first as a separate make invocation during the DRC
 and then as the last step of ``make signoff``, and gave the figures of signoff-24 both times: core skew
 0.467 / 0.278 / 0.187 ns and insertion at most 2.731 ns, SRAM margins at least 0.749 / 0.466 / 0.301 ns,
 current density at most 28.5% of 70% of the limit (Metal1, VSS), derated setup +0.165 ns and hold +0.081 ns

@@ -119,6 +119,6 @@ CI (``.ci/run``) on a fresh clone of 3215b2d with an empty HOME passed in 785 s.
 Release 1.0
 -----------
 
-Tagged v1.0 on the commit that adds this record's end and the README's release section. It rests on
-signoff-25, the ``make signoff`` of 6960dfa; the commits after it change records and notes only. Its
+Tagged v1.0 on the release commit. It rests on signoff-25, the ``make signoff`` of 6960dfa; the commits
+from 6960dfa to the tag change records and notes only. Its
 release run, release-25, ends in SIGNOFF FAIL on the top_layer tool: row alone.

@@ -10,7 +10,7 @@ The picture is eco-24, the routed die of the band-trunk tree after the ECO stage
 
 ## Release 1.0
 
-- Tag `v1.0`, on the commit that adds this section. It rests on the `make signoff` run of commit 6960dfa (signoff-25), whose design, flow and sign-off files the tagged commit leaves unchanged; the tagged commit adds only records and notes.
+- Tag `v1.0`, on the release commit. It rests on the `make signoff` run of commit 6960dfa (signoff-25); the commits from 6960dfa to the tag change only records and notes, none of the design, flow or sign-off files.
 - `signoff run signoff/twrx_chip.toml --release` (release-25): SIGNOFF FAIL, 29 checks passed, routing failed on its top_layer item alone (the tool: row). The die is therefore not signed off by the sign-off command.
 - Hand-off views: `make signoff`, then `make views` (GDS with seal ring and fill, LEF, Liberty and SPEF for each corner, netlist, the mode SDCs and the derated timing report in `build/views/`); the pad list is doc/pad_list.csv (`make pad-list`), the hand-off notes doc/integration.rst.
 

@@ -2,8 +2,9 @@
 #
 # It is the last stage of the chain: 'make signoff', the views, the pictures and the netlist simulations read its
 # layout (LAYOUT_RESULTS). The reset nets become trees in the first round, and rounds follow until one is met
-# (ECO_MET below) or six have run. From the fourth round on, setup is repaired to a larger margin, and each round
-# also buffers the slow drivers that the measurement before it found on near-critical paths (flow/eco.tcl).
+# (ECO_MET below) or six have run; the stage keeps the met round, or else the best of the rounds (ECO_KEEP). From
+# the fourth round on, setup is repaired to a larger margin, and each round also buffers the slow drivers that the
+# measurement before it found on near-critical paths (flow/eco.tcl).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -35,8 +36,19 @@ ECO_MET = awk 'END { for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); \
   value["hold_fast"] >= 0.03 && value["recovery"] >= 0.0 && value["removal"] >= 0.0 && value["slew"] == 0 && \
   value["cap"] == 0 && value["fanout"] == 0) }' $(ECO_REPORTS)/eco_figures.txt
 
+# The round that the stage keeps: of the rounds whose measurement meets every item of ECO_MET but the setup margin
+# at the slow corner, the one with the best setup there, or else the last round. A met round is the only one of
+# them with 0.15 ns or more, since the rounds stop at it; a later round can end worse than an earlier one.
+ECO_KEEP = awk '{ round = $$1 + 0; for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); if (round == 0) next; \
+  last = round; \
+  if (value["setup_fast"] >= 0.0 && value["hold_slow"] >= 0.03 && value["hold_fast"] >= 0.03 && \
+    value["recovery"] >= 0.0 && value["removal"] >= 0.0 && value["slew"] == 0 && value["cap"] == 0 && \
+    value["fanout"] == 0 && (best == "" || value["setup_slow"] + 0 > best_setup)) { \
+    best = round; best_setup = value["setup_slow"] + 0 } } \
+  END { if (last == "") exit 1; print (best != "" ? best : last) }' $(ECO_REPORTS)/eco_figures.txt
+
 # Measurement of the routed die (round 0), then each round on the parasitics of the one before, up to the first
-# round that is met or the last; that round's nets are then named apart from the instances
+# round that is met or the last; the kept round's nets are then named apart from the instances
 # (flow/eco_names.tcl), and the result is measured once more.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS)
@@ -53,7 +65,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/final.done
 	  echo $$round > $(ECO_RESULTS)/last_round; \
 	  if $(ECO_MET); then break; fi; \
 	done
-	last=$$(cat $(ECO_RESULTS)/last_round); \
+	last=$$($(ECO_KEEP)) && echo $$last > $(ECO_RESULTS)/kept_round && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=6_0_eco_names \
 	  ECO_INPUT=$(abspath $(ECO_RESULTS))/eco_$$last.odb ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb && \
 	cp $(ECO_RESULTS)/eco_$$last.sdc $(ECO_RESULTS)/6_1_fill.sdc && \

@@ -74,3 +74,7 @@ function2,2026-12-25,356a577,bench,,,,,,,,,carry-select subtractors for the engi
 place-27,2026-12-25,356a577,detail_place,0.00,0.00,-0.70,,,4545083,,,make place from an empty build in a clone: func worst setup met on slow placement estimates with ideal clocks; phase_step_q +0.47 ns (route-26's placement -0.59), code_step_q +0.55 (+0.24); not laid out further
 ci-26c,2026-12-25,356a577,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside place-27: passed in 1862 s
 cts-27,2026-12-25,356a577,cts,0.054,0.0,,,,4545083,,,make final in the place-27 clone: the clock tree stage's setup repair ended at +0.054 ns on placement estimates (cts-26: -1.185 ns); not run further when recorded
+ci-27,2026-12-25,3188a83,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside the clock tree stage of make signoff: passed in 1528 s
+grt-27,2026-12-25,3188a83,global_route,-0.59,-12.98,0.01,0,,4545083,,,make signoff (build seeded with place-27's stages of equal stamps): tree 35.5 min (setup repair +0.054 ns as cts-27); global-route repair to -0.000 on estimates then 4 chains 77 buffers out; no overflow 9.11 m; 26 min (grt-26 -1.36 ns)
+route-27,2026-12-25,3188a83,detail_route,-1.720,-323.58,-0.059,0,0,4545083,,,14 threads no violations (64 min) 7.10 m 792122 vias; ECO round-0 extraction: worst lane 0 word clock gates behind a nor2_2 and inv_1 on over 0.2 pF (slew 48 cap 54 fanout 3 pins); recovery -0.050 ns
+eco-27,2026-12-25,3188a83,eco,0.183,0.0,0.080,,0,4545083,,,ECO stage on route-27: rounds 1 -0.588 2 +0.067 (cap 1) 3 +0.102 4 -0.079 5 -0.049 6 +0.207 met and kept; renamed result +0.183 ns slow setup hold +0.084 slow +0.080 fast; no router violations in any round; 2 h 11 min

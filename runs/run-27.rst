@@ -1,0 +1,84 @@
+run-27: the carry-select subtractors laid out, and the whole sign-off of the repaired RTL
+========================================================================================
+
+run-26 laid out the repaired RTL (a2e36f2), and its ECO stage stopped at -0.728 ns on the loop engine's phase
+subtractor. 356a577 makes the engine's carrier and code steps subtract through carry-select adders. This run
+lays that RTL out and runs ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` on it, in /work's main checkout with
+the build folder on /var/cache. Placement and the tree stage's inputs were taken from place-27's build, whose
+stage stamps are the same content (the commits after 356a577 change records, README and pending only); every
+stage from the clock tree on ran in this run.
+
+ci-27
+-----
+
+``.ci/run`` on a fresh clone of 3188a83 with an empty HOME, under nice beside the clock tree stage: passed in
+1528 s.
+
+cts-27 and grt-27
+-----------------
+
+The clock tree stage (35.5 min) ended its setup repair at +0.054 ns on placement estimates, the same as in the
+place-27 clone, and its hold repair at +0.050 ns. Before the global-route repair the die read -5.17 ns (route-26:
+-4.77 ns); the repair took the estimates to -0.000 ns, four chains of single-load buffers (77 buffers) were
+taken out after it, and after the incremental route and the clock subtrees' adjustment the stage ended at
+-0.59 ns with hold at +0.01 ns (grt-26: -1.36 ns). No overflow; 9.11 m of wire; 26 min.
+
+route-27
+--------
+
+Detailed routing at 14 threads converged to no violations in 64 min, with 7.10 m of wire and 792,122 vias.
+The ECO stage's measurement of the routed die (round 0, its own extraction) read::
+
+    0: setup_slow -1.720 hold_slow -0.059 setup_fast 1.127 hold_fast 0.019 setup_tns -323.58 hold_tns -0.06
+       recovery -0.050 removal 0.293 slew 48 cap 54 fanout 3
+
+Its worst paths end at the gates of lane 0's word clock gates, behind a nor2_2 and an inv_1 that each drive
+over 0.2 pF with 1.3 to 1.5 ns of slew; those are slew and load misses, which each round's repair_design takes
+first. The phase and code steps are no longer among the violated paths.
+
+eco-27
+------
+
+The rounds (build/eco/reports/.../eco_figures.txt)::
+
+    0: setup_slow -1.720 hold_slow -0.059 setup_fast 1.127 hold_fast 0.019 setup_tns -323.58 hold_tns -0.06
+       recovery -0.050 removal 0.293 slew 48 cap 54 fanout 3
+    1: setup_slow -0.588 hold_slow -0.063 setup_fast 1.094 hold_fast 0.035 setup_tns -9.47 hold_tns -0.06
+       recovery none removal 0.268 slew 2 cap 3 fanout 0
+    2: setup_slow 0.067 hold_slow 0.060 setup_fast 1.091 hold_fast 0.080 setup_tns 0.00 hold_tns 0.00
+       recovery none removal 0.266 slew 0 cap 1 fanout 0
+    3: setup_slow 0.102 hold_slow 0.084 setup_fast 1.091 hold_fast 0.080 setup_tns 0.00 hold_tns 0.00
+       recovery none removal 0.267 slew 0 cap 0 fanout 0
+    4: setup_slow -0.079 hold_slow 0.086 setup_fast 1.092 hold_fast 0.080 setup_tns -1.02 hold_tns 0.00
+       recovery none removal 0.268 slew 0 cap 0 fanout 0
+    5: setup_slow -0.049 hold_slow 0.084 setup_fast 1.092 hold_fast 0.080 setup_tns -0.05 hold_tns 0.00
+       recovery none removal 0.268 slew 0 cap 0 fanout 0
+    6: setup_slow 0.207 hold_slow 0.084 setup_fast 1.092 hold_fast 0.080 setup_tns 0.00 hold_tns 0.00
+       recovery none removal 0.271 slew 0 cap 0 fanout 0
+    final: setup_slow 0.183 hold_slow 0.084 setup_fast 1.092 hold_fast 0.080 setup_tns 0.00 hold_tns 0.00
+       recovery none removal 0.271 slew 0 cap 0 fanout 0
+
+("recovery none": no recovery path is left in the measurement's report.) Round 6 is the first met round,
+and the stage kept it; the renamed result measures +0.183 ns. The stage took 2 h 11 min (16:55 to 19:06):
+rounds 1 to 6 took 42, 23, 23, 14, 13 and 11 minutes.
+
+Round 1 ended its setup repair at +0.105 ns on its estimates; routed, its worst path is the CORDIC input's
+magnitude adder into ``magnitude_i_q[22]``, from ``lane_select_q[0]`` through a buf_2 that drives 0.51 pF with
+1.57 ns of slew (one of the round's two slew misses), launched 0.59 ns later than it is captured. Its one hold
+miss, -0.063 ns at the slow corner, is ``u_core/u_adc/entry[35]`` into ``u_core/u_regs/fifo_overflow``.
+
+Round 2 met setup and hold at both corners but not the stage's margin of 0.15 ns at the slow corner, and left
+one pin over its load limit; its worst setup path is the same magnitude adder (+0.067 ns), its worst hold
+path ``entry[107]`` into ``fifo_overflow`` (+0.060 ns at the slow corner).
+
+Round 3 read +0.102 ns with everything else met, short of the 0.15 ns margin. Round 4 repairs setup to a
+larger margin and buffers the slow drivers of near-critical paths; it ended at -0.079 ns on the register
+file's writes from ``access_data[15]`` (``code_data_low``, ``config_code_freq``, ``config_carrier_freq``), and
+round 5 at -0.049 ns on the fifo read reset's synchronizer input into ``u_read_ready_sync/stage1``, a 5 ns
+``set_max_delay`` path behind six hold delay cells. Round 6 then met at +0.207 ns. The stage used to keep the
+last round when none was met, which could have thrown away a better earlier round; it now keeps the round with
+the best setup at the slow corner among those that meet the other items (983820b, ``ECO_KEEP``, with
+``kept_round`` in the results). On this run's rounds that is round 6, as it was under the rule the run started
+with, so the layout is the same under both; ``ECO_KEEP`` picks round 3 from rounds 0 to 5 and round 2 from
+rounds 0 to 2 (with round 1's hold and round 2's load missed, the last), and fails on a measurement with no
+round after 0.

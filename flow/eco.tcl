@@ -292,6 +292,63 @@ proc twrx_move_stray_clock_sinks {threshold reach} {
   return [list $moved $stayed]
 }
 
+# Far leaf buffers
+# The tree builder can leave a leaf buffer far from the registers that it clocks: on eco-27 ten leaf buffers of
+# the ring clock sat beside the tree's root at the north edge, 240 to 350 um from their registers, and 37
+# register clock pins read up to 0.282 ns at the typical corner against sign-off's clock slew limit of 0.15 ns
+# (0.346 ns at the slow corner). A buffer that drives only registers and the tree builder's dummy loads, one of
+# whose registers sees more than the threshold at the slow corner, and whose registers' centre lies farther than
+# the reach from it, moves with its dummy loads to that centre. Its input net, whose loads are buffers, grows
+# instead, and the repair that follows sees the new delays.
+proc twrx_move_far_leaf_buffers {threshold reach} {
+  set moved 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && $master ne "sg13g2_antennanp"} {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_*lgcp* $master]} {
+          set leaf 0
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {!$leaf || $driver eq "" || ![llength $sinks]} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set worst 0.0
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      set name [string map {\\ ""} "[[$sink getInst] getName]/CLK"]
+      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+      lassign [$sink getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [$driver getAvgXY] found bx by
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+    if {$worst <= $threshold || $distance <= $reach} continue
+    twrx_place_at_centre $buffer $sinks
+    foreach dummy $dummies { twrx_place_at_centre $dummy $sinks }
+    incr moved
+    puts [format "Far leaf buffer: %s (%d registers, %.3f ns) moved %.0f um to their centre" [$buffer getName] \
+      [llength $sinks] $worst [expr {$distance / 1000.0}]]
+  }
+  return $moved
+}
+
 # Snapshot of placement and connectivity
 # What repair and legalization change is found by comparison: a net whose pins changed or moved loses its
 # wire and is routed again, and every other wire stays.
@@ -476,6 +533,8 @@ puts "ECO $stage: $clones clock buffer clones"
 # from the net's driver, whatever its slew here.
 lassign [twrx_move_stray_clock_sinks 0.12 100000] moved stayed
 puts "ECO $stage: $moved stray clock sinks moved to leaves, $stayed on leaf buffers of their own"
+set far [twrx_move_far_leaf_buffers 0.15 30000]
+puts "ECO $stage: $far far leaf buffers moved to their registers"
 
 set index 0
 foreach driver $long_drivers {

@@ -82,3 +82,34 @@ the best setup at the slow corner among those that meet the other items (983820b
 with, so the layout is the same under both; ``ECO_KEEP`` picks round 3 from rounds 0 to 5 and round 2 from
 rounds 0 to 2 (with round 1's hold and round 2's load missed, the last), and fails on a measurement with no
 round after 0.
+
+signoff-27: the whole sign-off run on eco-27
+--------------------------------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` went on from the ECO stage into the GDS (streamed 19:15) and
+the sign-off run. Its timing checks read the layout met: ``slack`` passes 60 of 60 items and ``corners`` 15 of
+15, with setup at +0.183 ns at the slow corner in func and bist (``u_core/u_lane2/dump_data[37]``), hold at
++0.081 ns at the fast corner in every mode (``u_core/u_ring/u_sample_ready_sync/q``), recovery +1.490 ns and
+removal +0.781 ns (the run's timing/*/sta.tsv). The layout_timing row left signoff/pending.
+
+``clocks`` failed on clock slew at the typical corner in all three modes::
+
+    FAIL  clocks       24 of 27 items passed, 973 s
+            fail slew/func/typ_1p20V_25C: 281.54 ps (at most 150), u_core/u_ring/request_address[9]$_DFFE_PN0P_/CLK;
+              37 of 14547 pins over
+
+All 37 pins are ring-clock registers of ``u_ring`` and ``u_ring_reset_sync``, on ten leaf nets
+(``clknet_5_{0,1,2,3,8,9,10,12,14,15}__leaf_u_core/ring_clock``). Each leaf buffer (a buf_16) sits at the
+north edge beside the ring tree's root, y = 1,971 to 1,979 um, while its three or four registers lie at
+y = 1,688 to 1,740 um; ``clknet_5_10__leaf`` carries 0.298 pF of wire, and its buffer's output slew of 0.044 ns
+becomes 0.281 ns at the registers (typical corner, sign-off's parasitics). At the slow corner the same pins read
+up to 0.346 ns. The ECO rounds' own clock repairs move registers hung on upper tree nets (stray sinks) but
+left leaf nets alone, and the stage's measurement counts slew only against the Liberty limits, so eco-27's
+rounds never saw it. signoff-25's layout had no clock pin over the limit.
+
+The ECO rounds now also move such a leaf buffer, with the tree builder's dummy loads on its net, to the centre
+of its registers when one of them sees more than 0.15 ns at the slow corner and the centre lies more than
+30 um away (02da357). Run on eco-27's final database with sign-off's slow parasitics, the rule picks exactly
+those ten buffers, 241 to 349 um from their registers, and no other net; before dummy loads were allowed
+for, two leaves with an inverter dummy load (``clkload12``) were passed over. A row for the clock slew items
+stands in signoff/pending until a layout with that change is signed off.

@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is eco-24, the routed die of the band-trunk tree after the ECO stage's six rounds (b0e38b2; made again, equal, by signoff-25 from 6960dfa), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-24 and the IR map of signoff-24 at 1.25 times the virus power.
+The picture is eco-27, the routed die of the repaired RTL with the carry-select subtractors after the ECO stage's six rounds (3188a83, runs/run-27.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
 
-**Status: not signed off; the repaired RTL's layout does not meet setup yet.** Five faults of the RTL were found at the ports after release 1.0 and repaired in one change (a2e36f2, runs/run-26.rst): a result read that met a record write was answered too late for the four-edge ring gap, a result read with nothing waiting judged that three cycles late, a reset released while `pps` was high made a false mark, a second BIST from the pin showed the previous result for two cycles, and a later `CONTROL` write changed how a station enabled with `START_ON_MARK` 1 started. The bench's power-virus window now holds the toggling input alone (22.4 us; it was 74.4 us, 70% of it without the ADC clock). On the repaired RTL the bench, coverage and mutants pass (bench-26). The repaired RTL has been laid out from an empty build (route-26, no routing violations); the flow and the ECO rounds now take out the setup repair's chains of single-load buffers, and the ECO stage stops at its first met round. The ECO stage on route-26 left setup at -0.728 ns at the slow corner after three rounds (eco-26), on the loop engine's phase subtractor, with hold, slew, load and fanout met, and was stopped there; so the repaired layout has no GDS, sign-off run or own checks, and that timing miss stands in signoff/pending. The engine's carrier and code steps now subtract through carry-select adders (356a577; bench, coverage and mutants pass on it); placed from an empty build (place-27), the carrier step reads +0.47 ns on placement estimates where route-26's placement read -0.59 ns, and that RTL is not yet laid out further. Power, drop and current density on the new virus window were measured on route-26 (power-26): 139.8 mW, and at 1.25 times it 8.99 mV on VDD and 7.16 mV on VSS against 24 mV, and 31.8% of 70% of the current limit. The other layout figures below are those of release 1.0 (signoff-25 on eco-24), which has the RTL before the repairs.
+**Status: not signed off; the repaired RTL's layout meets timing and misses clock slew on 37 ring-clock pins.** Five faults of the RTL were found at the ports after release 1.0 and repaired in one change (a2e36f2, runs/run-26.rst): a result read that met a record write was answered too late for the four-edge ring gap, a result read with nothing waiting judged that three cycles late, a reset released while `pps` was high made a false mark, a second BIST from the pin showed the previous result for two cycles, and a later `CONTROL` write changed how a station enabled with `START_ON_MARK` 1 started. The bench's power-virus window now holds the toggling input alone (22.4 us; it was 74.4 us, 70% of it without the ADC clock). The loop engine's carrier and code steps subtract through carry-select adders (356a577), which its first layout (eco-26, -0.728 ns) had missed on. That RTL was laid out from its placement on (route-27, no routing violations), and the ECO stage met in its sixth round (eco-27). The whole `make signoff` run on it (signoff-27, on 3188a83, runs/run-27.rst) reads setup +0.183 ns at the slow corner and hold +0.081 ns at the fast one, met in every mode, and fails clock slew at the typical corner: 37 register clock pins of the ring clock read up to 0.282 ns against 0.15 ns, behind ten leaf buffers that the tree builder left beside the tree's root, 240 to 350 um from their registers. That item stands in signoff/pending. The ECO rounds now move such leaf buffers to their registers (02da357), and when no round is met the stage keeps the best one (983820b); the layout of those ECO rounds is not signed off yet. In signoff-27 so far LVS passes (26 of 26), and power, placement, grid, macros, antenna, crossings, constraints, bench (17 of 17), coverage and equivalence pass; its drop, netlist simulation, mutant and DRC checks were still running when this was written, and the own checks ran beside it (skew 0.501 ns at slow, the SRAM clocks ahead of their read-data registers by 0.291 ns at the least, the four-state reset check passing). Power, drop and current density on the new virus window were measured on route-26 before its ECO (power-26): 139.8 mW, and at 1.25 times it 8.99 mV on VDD and 7.16 mV on VSS against 24 mV, and 31.8% of 70% of the current limit. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 
@@ -16,7 +16,7 @@ The picture is eco-24, the routed die of the band-trunk tree after the ECO stage
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
+Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-27, eco-27, route-27 or grt-27 are of the repaired RTL with the carry-select subtractors (3188a83); rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -29,16 +29,16 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-25 gatesim on eco-24 |
 | netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-25 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
-| setup and hold, routed, every mode and corner | met | repaired RTL: not met, setup -0.728 ns at slow after the ECO stage's third round (its own extraction), hold met; release 1.0: setup +0.166 ns (func and bist, slow), hold +0.082 ns (every mode, fast), recovery and removal met | eco-26 (90a1f33, route-26); signoff-25 (6960dfa, eco-24) |
+| setup and hold, routed, every mode and corner | met | met: setup +0.183 ns (func and bist, slow), hold +0.081 ns (every mode, fast), recovery +1.490 ns and removal +0.781 ns; eco-26 of the RTL before the carry-select subtractors had stopped at -0.728 ns | signoff-27 (3188a83, eco-27) |
 | electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit (signoff-17: 14 and 33 pins; route-24 before the ECO: 2, 33 and 3) | signoff-25 |
-| clock slew | 150 ps at the typical corner | met: no clock pin over (signoff-17: 5 pins, 511 ps) | signoff-25 |
-| global routing | no overflow | none; 9.16 m of wire | grt-17 (4f3fcf7) |
-| detailed routing, DRC of the router | clean | route-24: no violations and no antenna violations by the router's check (37 minutes at 14 threads); each of the six ECO rounds routed with none, and sign-off's antenna check passes | route-24, eco-24, signoff-25 |
-| LVS | clean | passes, 26 of 26 items | signoff-25 lvs |
+| clock slew | 150 ps at the typical corner | not met: 37 ring-clock register pins over, worst 281.5 ps (`u_core/u_ring/request_address[9]`), in every mode; release 1.0 had none over | signoff-27; pending |
+| global routing | no overflow | none; 9.11 m of wire | grt-27 (3188a83) |
+| detailed routing, DRC of the router | clean | route-27: no violations (64 minutes at 14 threads); each of the ECO stage's six rounds routed with none, and sign-off's antenna check passes | route-27, eco-27, signoff-27 |
+| LVS | clean | passes, 26 of 26 items | signoff-27 lvs |
 | DRC of the kit's decks | clean | eco-24: every rule item of the main, density and extra decks passes; eco-22: every rule item passed (signoff-22); Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc, signoff-22 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 100,194 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-25 |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.467 ns at slow, 0.278 ns typical, 0.187 ns fast, insertion at most 2.731 ns (band-trunk tree); the earlier tree missed skew at 1.200 / 0.877 / 0.683 ns on signoff-22 | `make clock-report` on signoff-25 |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.749 ns at the least at slow, 0.466 ns typical and 0.301 ns fast | `make clock-report` on signoff-25 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.501 ns at slow, 0.314 ns typical, 0.230 ns fast, insertion at most 2.716 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-27 |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-27 |
 | power | on the power-virus window | 139.8 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); release 1.0 read 127.2 mW on the old 74.4 us window | power-26 on route-26, before the ECO stage (3a93220) |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.19 mV (0.60%) and VSS 5.73 mV at the virus power, so 8.99 and 7.16 mV at 1.25 times it | power-26 ir on route-26 |
 | DC current density | under 70% of the limit at 1.25 x | met: at most 31.8% of 70% of the limit (Metal1, VSS), every other layer under 27% | `make current-density` on power-26 |

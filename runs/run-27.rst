@@ -113,3 +113,27 @@ of its registers when one of them sees more than 0.15 ns at the slow corner and 
 those ten buffers, 241 to 349 um from their registers, and no other net; before dummy loads were allowed
 for, two leaves with an inverter dummy load (``clkload12``) were passed over. A row for the clock slew items
 stands in signoff/pending until a layout with that change is signed off.
+
+The other checks of signoff-27 that had ended at 21:05: lvs 26 of 26, power 5 of 5 (its instance table,
+power/instances.tsv, sums to 142.5 mW with 0.80 mW in the SRAMs; power-26 on route-26 read 139.8 mW), bench
+17 of 17, coverage, equiv, rtl, crossings, sdc, constrained, exceptions, placement, grid, macros and antenna;
+routing is open on its top_layer item alone (the tool: row). The drop, netlist simulation, mutant and DRC
+checks were still running, slowed by the runs beside them.
+
+Own checks on signoff-27's output, run beside it (``make -k clock-report clock-report-bad xprop xprop-bad
+scan-sim scan-sim-bad pad-list pad-list-bad signal-layers signal-layers-bad``): clock-report passes at every
+corner (skew 0.501 ns at slow, 0.314 ns typical, 0.230 ns fast; insertion at most 2.716 ns; all seven SRAMs
+ahead of their read-data registers by 0.693, 0.432 and 0.291 ns at the least), and its bad case fails; xprop
+passes in func and bist, and its bad case fails.
+
+trial-28: the ECO stage of 02da357
+----------------------------------
+
+The ECO stage with the leaf-buffer move runs in a clone of 02da357 (/work/trial28) on a copy of this run's
+flow stages, whose stamps are the same. Round 1 moved the same ten buffers and read::
+
+    1: setup_slow -0.285 hold_slow -0.060 setup_fast 1.089 hold_fast -0.118 setup_tns -8.86 hold_tns -0.20
+       recovery none removal 0.333 slew 1 cap 6 fanout 0
+
+Its hold misses are on the moved registers of ``u_ring`` (``access_address[7]`` into ``request_address[5]``,
+-0.118 ns at the fast corner), which now see the ring clock later; the later rounds repair hold.

@@ -137,3 +137,27 @@ flow stages, whose stamps are the same. Round 1 moved the same ten buffers and r
 
 Its hold misses are on the moved registers of ``u_ring`` (``access_address[7]`` into ``request_address[5]``,
 -0.118 ns at the fast corner), which now see the ring clock later; the later rounds repair hold.
+
+Own checks that read the drop, after signoff-27's ir check ended (``make -k current-density
+current-density-bad derated-timing derated-timing-bad``):
+
+- drop (signoff-27 ir, VDD.log and VSS.log): worst 7.59 mV on VDD and 5.24 mV on VSS at the virus power, so
+  9.49 and 6.55 mV at 1.25 times it, against 24 mV;
+- current density at 1.25 times: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other
+  layer under 22%; the bad case fails;
+- derated timing, each of 6,904 clock cells derated by its own drop at 1.25 times (at most 15.98 mV): setup
+  +0.17 ns at the slow corner in func and bist, hold +0.080 ns at the fast corner; the bad case fails.
+
+make scan-sim and scan-sim-bad, in the first batch beside the sign-off run, the ECO stage of trial-28 and CI,
+both failed by the 900 s time-out of the simulation. Run again with the load lower, scan-sim passed (four
+chains of 3,636 to 3,637 flops, 14,547 in all). make pad-list passes and its bad case fails; doc/pad_list.csv
+was written again from eco-27. make signal-layers passes on 101,806 nets and its bad case fails.
+
+signoff-27 had also passed ir (2 of 2), mutants (2 of 2) and gatesim (24 of 24) by 21:25. Its drc check,
+with the kit's extra decks, had not ended when this record was last written, so the run's verdict, its
+record item and runs/signoff.csv are not renewed.
+
+trial-28 round 2::
+
+    2: setup_slow 0.041 hold_slow 0.068 setup_fast 1.093 hold_fast 0.083 setup_tns 0.00 hold_tns 0.00
+       recovery none removal 0.336 slew 1 cap 1 fanout 0

@@ -44,7 +44,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-27 |
 | derated timing | met with each clock cell derated by its own drop | met: setup +0.17 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-27 |
 | four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on eco-27 |
-| scan chains | four, lengths within one | 4 x 3,634 flops, shift passes on the final netlist | `make scan-sim` on eco-24 |
+| scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist (a first run beside the sign-off run timed out at 900 s and failed; run again alone, it passed) | `make scan-sim` on eco-27 |
 | crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-27 |
 | constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-27 |
 | pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on eco-27 |

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is eco-27, the routed die of the repaired RTL with the carry-select subtractors after the ECO stage's six rounds (3188a83, runs/run-27.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
 
-**Status: not signed off; the repaired RTL's layout meets timing and misses clock slew on 37 ring-clock pins.** Five faults of the RTL were found at the ports after release 1.0 and repaired in one change (a2e36f2, runs/run-26.rst): a result read that met a record write was answered too late for the four-edge ring gap, a result read with nothing waiting judged that three cycles late, a reset released while `pps` was high made a false mark, a second BIST from the pin showed the previous result for two cycles, and a later `CONTROL` write changed how a station enabled with `START_ON_MARK` 1 started. The bench's power-virus window now holds the toggling input alone (22.4 us; it was 74.4 us, 70% of it without the ADC clock). The loop engine's carrier and code steps subtract through carry-select adders (356a577), which its first layout (eco-26, -0.728 ns) had missed on. That RTL was laid out from its placement on (route-27, no routing violations), and the ECO stage met in its sixth round (eco-27). The whole `make signoff` run on it (signoff-27, on 3188a83, runs/run-27.rst) reads setup +0.183 ns at the slow corner and hold +0.081 ns at the fast one, met in every mode, and fails clock slew at the typical corner: 37 register clock pins of the ring clock read up to 0.282 ns against 0.15 ns, behind ten leaf buffers that the tree builder left beside the tree's root, 240 to 350 um from their registers. That item stands in signoff/pending. The ECO rounds now move such leaf buffers to their registers (02da357), and when no round is met the stage keeps the best one (983820b); the layout of those ECO rounds is not signed off yet. In signoff-27 so far LVS passes (26 of 26), and power, placement, grid, macros, antenna, crossings, constraints, bench (17 of 17), coverage and equivalence pass; its drop, netlist simulation, mutant and DRC checks were still running when this was written, and the own checks ran beside it (skew 0.501 ns at slow, the SRAM clocks ahead of their read-data registers by 0.291 ns at the least, the four-state reset check passing). Power, drop and current density on the new virus window were measured on route-26 before its ECO (power-26): 139.8 mW, and at 1.25 times it 8.99 mV on VDD and 7.16 mV on VSS against 24 mV, and 31.8% of 70% of the current limit. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off; the repaired RTL's layout meets timing and misses clock slew on 37 ring-clock pins.** Five faults of the RTL were found at the ports after release 1.0 and repaired in one change (a2e36f2, runs/run-26.rst): a result read that met a record write was answered too late for the four-edge ring gap, a result read with nothing waiting judged that three cycles late, a reset released while `pps` was high made a false mark, a second BIST from the pin showed the previous result for two cycles, and a later `CONTROL` write changed how a station enabled with `START_ON_MARK` 1 started. The bench's power-virus window now holds the toggling input alone (22.4 us; it was 74.4 us, 70% of it without the ADC clock). The loop engine's carrier and code steps subtract through carry-select adders (356a577), which its first layout (eco-26, -0.728 ns) had missed on. That RTL was laid out from its placement on (route-27, no routing violations), and the ECO stage met in its sixth round (eco-27). The whole `make signoff` run on it (signoff-27, on 3188a83, runs/run-27.rst) reads setup +0.183 ns at the slow corner and hold +0.081 ns at the fast one, met in every mode, and fails clock slew at the typical corner: 37 register clock pins of the ring clock read up to 0.282 ns against 0.15 ns, behind ten leaf buffers that the tree builder left beside the tree's root, 240 to 350 um from their registers. That item stands in signoff/pending. The ECO rounds now move such leaf buffers to their registers (02da357), and when no round is met the stage keeps the best one (983820b); the layout of those ECO rounds is not signed off yet. In signoff-27, apart from clock slew and the tool: row of routing's top_layer item, every check that ended passes: LVS (26 of 26), netlist simulation (24 of 24), drop, power, mutants, bench (17 of 17), coverage, equivalence, crossings and constraints; its DRC check with the kit's extra decks had not ended when this was written, so the run has no verdict here. On the virus window the die draws 142.5 mW by the power check's instance table; at 1.25 times that the drop is 9.49 mV on VDD and 6.55 mV on VSS against 24 mV, the current density at most 36.5% of 70% of the limit, and the timing with each clock cell derated by its own drop is met (+0.17 ns setup, +0.080 ns hold). The own checks pass on it (skew 0.501 ns at slow, the SRAM clocks ahead of their read-data registers by 0.291 ns at the least, four-state reset, scan shift, pad list, signal layers). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 

@@ -12,7 +12,9 @@ ci-27
 -----
 
 ``.ci/run`` on a fresh clone of 3188a83 with an empty HOME, under nice beside the clock tree stage: passed in
-1528 s.
+1528 s. Again on 3a75044, which holds the two ECO changes, beside the sign-off run, the trial-28 ECO stage and
+the own checks: passed in 3883 s (ci-27b). The commits after it change records, README and the generated pad
+list only.
 
 cts-27 and grt-27
 -----------------
@@ -150,7 +152,7 @@ current-density-bad derated-timing derated-timing-bad``):
 
 make scan-sim and scan-sim-bad, in the first batch beside the sign-off run, the ECO stage of trial-28 and CI,
 both failed by the 900 s time-out of the simulation. Run again with the load lower, scan-sim passed (four
-chains of 3,636 to 3,637 flops, 14,547 in all). make pad-list passes and its bad case fails; doc/pad_list.csv
+chains of 3,636 to 3,637 flops, 14,547 in all), and scan-sim-bad failed on its broken chain as it must. make pad-list passes and its bad case fails; doc/pad_list.csv
 was written again from eco-27. make signal-layers passes on 101,806 nets and its bad case fails.
 
 signoff-27 had also passed ir (2 of 2), mutants (2 of 2) and gatesim (24 of 24) by 21:25. Its drc check,

@@ -79,3 +79,4 @@ grt-27,2026-12-25,3188a83,global_route,-0.59,-12.98,0.01,0,,4545083,,,make signo
 route-27,2026-12-25,3188a83,detail_route,-1.720,-323.58,-0.059,0,0,4545083,,,14 threads no violations (64 min) 7.10 m 792122 vias; ECO round-0 extraction: worst lane 0 word clock gates behind a nor2_2 and inv_1 on over 0.2 pF (slew 48 cap 54 fanout 3 pins); recovery -0.050 ns
 eco-27,2026-12-25,3188a83,eco,0.183,0.0,0.080,,0,4545083,,,ECO stage on route-27: rounds 1 -0.588 2 +0.067 (cap 1) 3 +0.102 4 -0.079 5 -0.049 6 +0.207 met and kept; renamed result +0.183 ns slow setup hold +0.084 slow +0.080 fast; no router violations in any round; 2 h 11 min
 signoff-27a,2026-12-25,3188a83,signoff,0.183,0.0,0.081,,,4545083,,,make signoff JOBS=8 SIGNOFF_FLAGS=--record on eco-27 while running: slack 60/60 corners 15/15 lvs 26/26 power bench 17/17 coverage equiv pass; clocks fail slew at typical 281.54 ps on 37 ring-clock pins; routing top_layer open (tool row); ir gatesim mutants drc not yet ended when recorded; make clock-report skew 0.501/0.314/0.230 ns SRAM margin 0.693/0.432/0.291 ns
+ci-27b,2026-12-25,3a75044,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-27 the trial-28 ECO stage and the own checks: passed in 3883 s

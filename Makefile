@@ -14,6 +14,7 @@ include flow/netsim.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/eco.mk
+include flow/patch.mk
 
 # model and vectors
 vectors:
@@ -75,7 +76,7 @@ ci:
 # whole sign-off from a clean checkout: the die to GDS, the sign-off command, then our own checks on its output
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-signoff: eco-gds
+signoff: patch-gds
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 

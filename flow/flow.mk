@@ -96,8 +96,8 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sha $(FLOW_STAMPS)/route.done
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FINAL_GDS = $(FLOW_RESULTS)/twrx_chip.gds
-# The layout that sign-off, the views, the pictures and the netlist simulations read: the ECO stage's
-LAYOUT_RESULTS = $(ECO_RESULTS)
+# The layout that sign-off, the views, the pictures and the netlist simulations read: the slew patch's
+LAYOUT_RESULTS = $(PATCH_RESULTS)
 
 # stream_gds: the seal ring for the die's side, stream-out with the seal ring merged, then density fill into
 # twrx_chip.gds. Arguments: the results folder, the ORFS command for its variant, the seal ring's folder.

@@ -3,11 +3,11 @@ include = "signoff/twrx_chip.limits.toml"
 design = "design.json"
 patience = 6
 
-# The flow's build folder, the folder of the layout to sign off (the ECO stage's) and its final stage; a run on
+# The flow's build folder, the folder of the layout to sign off (the slew patch's, after the ECO stage) and its final stage; a run on
 # another build, or on the flow's own layout (build/flow/results/ihp-sg13g2/twrx_chip/base), names them with -D.
 [vars]
 flow = "build/flow"
-layout = "build/eco/results/ihp-sg13g2/twrx_chip/eco"
+layout = "build/eco/results/ihp-sg13g2/twrx_chip/patch"
 stage = "6_final"
 
 [files]

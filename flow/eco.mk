@@ -1,10 +1,9 @@
 # ECO on the routed die: repair on extracted parasitics, then the flow's final report and stream-out
 #
-# It is the last stage of the chain: 'make signoff', the views, the pictures and the netlist simulations read its
-# layout (LAYOUT_RESULTS). The reset nets become trees in the first round, and rounds follow until one is met
-# (ECO_MET below) or six have run; the stage keeps the met round, or else the best of the rounds (ECO_KEEP). From
-# the fourth round on, setup is repaired to a larger margin, and each round also buffers the slow drivers that the
-# measurement before it found on near-critical paths (flow/eco.tcl).
+# The patch stage (flow/patch.mk) follows it and ends the chain. The reset nets become trees in the first round,
+# and rounds follow until one is met (ECO_MET below) or six have run; the stage keeps the met round, or else the
+# best of the rounds (ECO_KEEP). From the fourth round on, setup is repaired to a larger margin, and each round
+# also buffers the slow drivers that the measurement before it found on near-critical paths (flow/eco.tcl).
 #
 # The result is the filled database of a flow variant of its own (6_1_fill.odb and .sdc), from which ORFS's
 # final report writes 6_final.odb, .def, .v and .spef, and the GDS is streamed and filled as the flow's own.
@@ -20,7 +19,8 @@ ECO_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) NUM_CORES=$(ECO_THREADS)
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/buffer_chains.tcl flow/eco_names.tcl flow/reset_tree.tcl flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc \
+ECO_SOURCES = flow/eco.mk flow/eco.tcl flow/buffer_chains.tcl flow/eco_names.tcl flow/reset_tree.tcl flow/legalize.tcl \
+  flow/parasitics.tcl constraints/twrx_flow.sdc constraints/twrx_common.sdc \
   constraints/twrx_synchronizers.sdc
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha $(ECO_SOURCES) flow-always
@@ -30,11 +30,13 @@ $(FLOW_STAMPS)/eco_gds.sha: $(FLOW_STAMPS)/eco.sha $(GDS_INPUTS) flow-always
 
 # A round's result is kept as the stage's once its measurement has setup at the slow corner at 0.15 ns or more
 # (sign-off's extraction has read register-file paths up to 0.117 ns worse than the stage's), hold at 0.03 ns
-# or more at both corners, recovery and removal met, and no pin over its slew, load or fanout limit.
+# or more at both corners, recovery and removal met, no pin over its fanout limit, and no pin over its slew or
+# load limit but those that the patch stage clears (slew_sram and cap_cells, flow/eco.tcl).
 ECO_MET = awk 'END { for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); \
   exit !(value["setup_slow"] >= 0.15 && value["setup_fast"] >= 0.0 && value["hold_slow"] >= 0.03 && \
-  value["hold_fast"] >= 0.03 && value["recovery"] >= 0.0 && value["removal"] >= 0.0 && value["slew"] == 0 && \
-  value["cap"] == 0 && value["fanout"] == 0) }' $(ECO_REPORTS)/eco_figures.txt
+  value["hold_fast"] >= 0.03 && value["recovery"] >= 0.0 && value["removal"] >= 0.0 && \
+  value["slew"] == value["slew_sram"] && value["cap"] == value["cap_cells"] && value["fanout"] == 0) }' \
+  $(ECO_REPORTS)/eco_figures.txt
 
 # The round that the stage keeps: of the rounds whose measurement meets every item of ECO_MET but the setup margin
 # at the slow corner, the one with the best setup there, or else the last round. A met round is the only one of
@@ -42,8 +44,9 @@ ECO_MET = awk 'END { for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); \
 ECO_KEEP = awk '{ round = $$1 + 0; for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); if (round == 0) next; \
   last = round; \
   if (value["setup_fast"] >= 0.0 && value["hold_slow"] >= 0.03 && value["hold_fast"] >= 0.03 && \
-    value["recovery"] >= 0.0 && value["removal"] >= 0.0 && value["slew"] == 0 && value["cap"] == 0 && \
-    value["fanout"] == 0 && (best == "" || value["setup_slow"] + 0 > best_setup)) { \
+    value["recovery"] >= 0.0 && value["removal"] >= 0.0 && value["slew"] == value["slew_sram"] && \
+    value["cap"] == value["cap_cells"] && value["fanout"] == 0 && \
+    (best == "" || value["setup_slow"] + 0 > best_setup)) { \
     best = round; best_setup = value["setup_slow"] + 0 } } \
   END { if (last == "") exit 1; print (best != "" ? best : last) }' $(ECO_REPORTS)/eco_figures.txt
 

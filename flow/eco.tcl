@@ -76,6 +76,16 @@ proc read_corners {prefix} {
 # are left out of the fanout count, and so are tie cells, whose outputs never switch.
 set pad_pins {u_pad_ring_sdo/pad u_pad_ring_irq/pad u_pad_scan_out*/pad}
 
+# The odb pin of a timer pin name
+proc odb_iterm {pin} {
+  set split [string last / $pin]
+  set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $pin 0 $split-1]]]
+  if {$inst eq "NULL"} { return "" }
+  set iterm [$inst findITerm [string range $pin $split+1 end]]
+  if {$iterm eq "NULL"} { return "" }
+  return $iterm
+}
+
 proc limit_violators {check} {
   set file $::env(OBJECTS_DIR)/eco_$check.rpt
   report_check_types -$check -violators -max_count 1000000 -no_line_splits > $file
@@ -142,6 +152,29 @@ proc slack_summary {} {
   return $line
 }
 
+# The misses that the patch stage after the rounds clears (flow/patch.tcl): SRAM input pins over their slew
+# limit, and cell outputs other than pads over their load limit. The rules that stop the rounds and keep one
+# (ECO_MET and ECO_KEEP in flow/eco.mk) allow these and no other slew or load miss.
+proc patched_slew_pins {pins} {
+  set patched {}
+  foreach pin $pins {
+    set iterm [odb_iterm $pin]
+    if {$iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && [$iterm isInputSignal]} { lappend patched $pin }
+  }
+  return $patched
+}
+
+proc patched_load_pins {pins} {
+  set patched {}
+  foreach pin $pins {
+    set iterm [odb_iterm $pin]
+    if {$iterm eq ""} continue
+    if {![[[$iterm getInst] getMaster] isPad] && [$iterm isOutputSignal]} { lappend patched $pin }
+  }
+  return $patched
+}
+
 proc report_figures {stage} {
   set line "$stage:[slack_summary]"
   append line " recovery [worst_by_role max recovery] removal [worst_by_role min removal]"
@@ -149,6 +182,7 @@ proc report_figures {stage} {
   set cap [limit_violators max_capacitance]
   set fanout [fanout_violators]
   append line " slew [llength $slew] cap [llength $cap] fanout [llength $fanout]"
+  append line " slew_sram [llength [patched_slew_pins $slew]] cap_cells [llength [patched_load_pins $cap]]"
   puts "ECO figures $line"
   set stream [open $::reports/eco_figures.txt a]
   puts $stream $line
@@ -169,6 +203,7 @@ proc report_figures {stage} {
 # along the longer side (split_loads, from the reset trees), and every clone takes the same input, so the tree
 # keeps its depth.
 source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 proc split_clock_driver {inst} {
   set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
@@ -412,14 +447,6 @@ read_corners $::env(ECO_PARASITICS)
 # drivers over the load and slew limits (eco-18: 14 load pins after two rounds). A net that breaks either limit
 # on the extracted parasitics is driven through a buf_8 beside its driver instead, so that the driver sees a
 # short stub. The nets are found here, on the SPEF, and buffered once the round's global route has started.
-proc odb_iterm {pin} {
-  set split [string last / $pin]
-  set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $pin 0 $split-1]]]
-  if {$inst eq "NULL"} { return "" }
-  set iterm [$inst findITerm [string range $pin $split+1 end]]
-  if {$iterm eq "NULL"} { return "" }
-  return $iterm
-}
 
 proc long_net_drivers {} {
   set drivers [dict create]
@@ -667,24 +694,9 @@ puts "ECO $stage repair_timing -hold: [elapsed]"
 puts "ECO $stage estimate:[slack_summary]"
 
 # Legalization
-# Only new and resized cells may move: every other placed cell is locked for the legalizer and placed again
-# after it.
+# Only new and resized cells may move (flow/legalize.tcl).
 set resized [changed_cells [lindex $before 0]]
-set movable [dict create]
-foreach inst $resized {
-  dict set movable $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+twrx_legalize_only $resized
 check_placement -verbose
 
 # Wires of changed nets
@@ -762,17 +774,7 @@ proc add_diodes {pins pass} {
     lappend diodes $diode
   }
 
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  twrx_legalize_only $diodes
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

@@ -10,7 +10,8 @@ PATCH_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
   WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(PATCH_VARIANT) RTL_DIR=$(CURDIR)/$(RTL_DIR) \
   NUM_CORES=$(ECO_THREADS)
 
-$(FLOW_STAMPS)/patch.sha: $(FLOW_STAMPS)/eco.sha flow/patch.mk flow/patch.tcl flow/reset_tree.tcl flow-always
+$(FLOW_STAMPS)/patch.sha: $(FLOW_STAMPS)/eco.sha flow/patch.mk flow/patch.tcl flow/reset_tree.tcl \
+  flow/legalize.tcl flow-always
 	$(content_stamp)
 $(FLOW_STAMPS)/patch_gds.sha: $(FLOW_STAMPS)/patch.sha $(GDS_INPUTS) flow-always
 	$(content_stamp)

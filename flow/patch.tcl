@@ -12,6 +12,7 @@ read_db $::env(PATCH_INPUT)
 set block [ord::get_db_block]
 set pass $::env(PATCH_PASS)
 source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 proc violating_pins {report} {
   set pins {}
@@ -52,21 +53,6 @@ proc split_net {iterm master near_load} {
   puts "Patch $::pass: [$iterm getName] through ${name}_buffer ($master), net [$net getName]"
 }
 
-# Only the given cells move in legalization.
-proc legalize_only {cells} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 
 proc route_violations {report} {
   set stream [open $report]
@@ -102,7 +88,8 @@ if {[llength $loads] + [llength $drivers] > 0} {
   }
   global_connect
 
-  legalize_only $buffers
+  twrx_legalize_only $buffers
+  check_placement -verbose
 
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
   set report $::env(REPORTS_DIR)/patch_${pass}_route_drc.rpt
@@ -136,7 +123,8 @@ if {[llength $loads] + [llength $drivers] > 0} {
       lappend diodes $diode
       puts "Patch $pass: diode beside $pin"
     }
-    legalize_only $diodes
+    twrx_legalize_only $diodes
+    check_placement -verbose
     global_connect
     set report $::env(REPORTS_DIR)/patch_${pass}_antenna_drc.rpt
     detailed_route -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter 20 -output_drc $report

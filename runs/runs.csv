@@ -80,3 +80,7 @@ route-27,2026-12-25,3188a83,detail_route,-1.720,-323.58,-0.059,0,0,4545083,,,14 
 eco-27,2026-12-25,3188a83,eco,0.183,0.0,0.080,,0,4545083,,,ECO stage on route-27: rounds 1 -0.588 2 +0.067 (cap 1) 3 +0.102 4 -0.079 5 -0.049 6 +0.207 met and kept; renamed result +0.183 ns slow setup hold +0.084 slow +0.080 fast; no router violations in any round; 2 h 11 min
 signoff-27a,2026-12-25,3188a83,signoff,0.183,0.0,0.081,,,4545083,,,make signoff JOBS=8 SIGNOFF_FLAGS=--record on eco-27 while running: slack 60/60 corners 15/15 lvs 26/26 power bench 17/17 coverage equiv pass; clocks fail slew at typical 281.54 ps on 37 ring-clock pins; routing top_layer open (tool row); ir gatesim mutants drc not yet ended when recorded; make clock-report skew 0.501/0.314/0.230 ns SRAM margin 0.693/0.432/0.291 ns
 ci-27b,2026-12-25,3a75044,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-27 the trial-28 ECO stage and the own checks: passed in 3883 s
+eco-28,2026-12-25,02da357,eco,0.133,0.0,0.083,,0,4545083,,,ECO stage on route-27 with far leaf buffers moved: rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 6 +0.133 ns setup at slow; none met (one SRAM input pin 0.600 ns against 0.595 ns from round 2 on); the keep rule fell back to round 6
+patch-28,2026-12-25,a459709,patch,0.133,0.0,0.083,,0,4545083,,,patch stage on eco-28: pass 1 buf_4 at the SRAM input pin; pass 2 buf_8 at a read-data flop over its load limit and one diode; slew load and fanout 0; no routing violation; about 12 min a pass
+ci-28,2026-12-25,a459709,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-28: passed in 1397 s
+signoff-28,2026-12-26,a459709,signoff,0.133,0.0,0.081,,,4545083,,,make signoff JOBS=8 on patch-28 stopped by a machine shut-down: slack 60/60 corners 15/15 power 142.5 mW and 22 other checks pass; clocks 27/28 only on the stale clock slew pending row (item met); routing top_layer open (tool row); ir lvs gatesim mutants drc not ended

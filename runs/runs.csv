@@ -84,3 +84,7 @@ eco-28,2026-12-25,02da357,eco,0.133,0.0,0.083,,0,4545083,,,ECO stage on route-27
 patch-28,2026-12-25,a459709,patch,0.133,0.0,0.083,,0,4545083,,,patch stage on eco-28: pass 1 buf_4 at the SRAM input pin; pass 2 buf_8 at a read-data flop over its load limit and one diode; slew load and fanout 0; no routing violation; about 12 min a pass
 ci-28,2026-12-25,a459709,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-28: passed in 1397 s
 signoff-28,2026-12-26,a459709,signoff,0.133,0.0,0.081,,,4545083,,,make signoff JOBS=8 on patch-28 stopped by a machine shut-down: slack 60/60 corners 15/15 power 142.5 mW and 22 other checks pass; clocks 27/28 only on the stale clock slew pending row (item met); routing top_layer open (tool row); ir lvs gatesim mutants drc not ended
+ci-29,2026-12-26,f1b1b88,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside make final: passed in 1175 s
+route-29,2026-12-26,f1b1b88,detail_route,-1.720,-323.58,0.019,0,0,4545083,,,make final from an empty build (2 h 05 min): tree +0.054 ns on estimates; global route -0.59 ns no overflow; 14 threads no violations (58 min) 792122 vias; ECO round-0 extraction as route-27
+eco-29,2026-12-26,f1b1b88,eco,0.229,0.0,0.083,,0,4545083,,,rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 ns setup at slow as eco-28; round 5 met under the new keep rule (its one slew and one load miss are of the kinds the patch clears) and kept; no routing violations; 2 h 12 min
+patch-29,2026-12-26,f1b1b88,patch,0.229,0.0,0.083,,0,4545083,,,pass 1 buf_4 at the history SRAM input pin and buf_8 at the slip threshold bit 15 driver (one diode); pass 2 buf_8 at the history read-data flop (one diode); slew load and fanout 0; no routing or antenna violations; 26 min

@@ -1,0 +1,66 @@
+run-29: the die laid out again from an empty build, the ECO keep rule of f1b1b88, and sign-off
+===============================================================================================
+
+The build folder of run-28 did not survive a machine shut-down, so this run lays the die out again from an
+empty build on f1b1b88, in /work's main checkout with the build folder on /var/cache: ``make final`` first,
+then ``make signoff JOBS=8 SIGNOFF_FLAGS=--record``, which runs the ECO stage, the patch stage, the whole
+sign-off command and the own checks.
+
+f1b1b88 changes only the ECO and patch stages: the rounds stop at, and keep, a round whose only slew and load
+misses are of the kinds that the patch stage clears (SRAM input pins over their slew limit, cell outputs over
+their load limit), and the lock-and-legalize loop is one procedure. The flow stages up to ``6_final`` have the
+content of 3188a83's, so route-29 is expected to repeat route-27.
+
+ci-29: ``.ci/run`` on a fresh clone of f1b1b88 with an empty HOME, under nice beside the flow's placement and
+clock tree stages, passed in 1,175 s.
+
+route-29
+--------
+
+``make final`` from 02:31 to 04:36: the clock tree stage's setup repair ended at +0.054 ns on placement
+estimates, global routing at -0.59 ns with no overflow, and detailed routing at 14 threads in 58 minutes with
+no violations, 792,122 vias, as route-27. The ECO stage's measurement of the routed die (round 0) read
+setup -1.720 ns at slow, hold +0.019 ns at fast, 48 slew, 54 load and 3 fanout pins, line for line route-27's.
+
+eco-29
+------
+
+The ECO stage of f1b1b88 (from 04:36 to 06:48)::
+
+    0: setup_slow -1.720 hold_slow -0.059 setup_fast 1.127 hold_fast 0.019 ... slew 48 cap 54 fanout 3
+       slew_sram 0 cap_cells 54
+    1: setup_slow -0.285 hold_slow -0.060 setup_fast 1.089 hold_fast -0.118 ... slew 1 cap 6 fanout 0
+       slew_sram 1 cap_cells 6
+    2: setup_slow 0.041 hold_slow 0.068 setup_fast 1.093 hold_fast 0.083 ... slew 1 cap 1 fanout 0
+       slew_sram 1 cap_cells 1
+    3: setup_slow 0.040 hold_slow 0.117 setup_fast 1.098 hold_fast 0.083 ... slew 1 cap 1 fanout 0
+       slew_sram 1 cap_cells 1
+    4: setup_slow -0.053 hold_slow 0.117 setup_fast 1.091 hold_fast 0.083 setup_tns -0.12 ... slew 1 cap 0
+       slew_sram 1 cap_cells 0
+    5: setup_slow 0.229 hold_slow 0.117 setup_fast 1.091 hold_fast 0.083 ... slew 1 cap 1 fanout 0
+       slew_sram 1 cap_cells 1
+
+Rounds 1 to 5 repeat eco-28's figures. Round 5's only slew and load misses are the kinds that the patch stage
+clears, so the rounds stopped there and kept it (kept_round 5), where eco-28 ran a sixth round and fell back
+to it at +0.133 ns. Round 1 again moved the ten far leaf buffers of the ring clock. Every round routed with no
+violation (detailed routing 8 to 15 minutes a round; antenna passes included, 18 to 32 minutes a round). The
+kept round, renamed, measured +0.229 ns setup at slow, hold +0.117 ns at slow and +0.083 ns at fast.
+
+patch-29
+--------
+
+Two passes (06:48 to 07:14)::
+
+    Patch 1: u_core/u_engine/u_history2/u_macro/A_DIN[35] through patch_1_0_buffer (sg13g2_buf_4)
+    Patch 1: u_core/u_regs/_06743_/Y through patch_1_1_buffer (sg13g2_buf_8), net u_core/slip_threshold\[15\]
+    Patch 1: diode beside u_core/u_engine/_16640_/B
+    patch_1: setup_slow 0.229 hold_slow 0.117 setup_fast 1.091 hold_fast 0.083 ... slew 0 cap 1 fanout 0
+    Patch 2: u_core/u_engine/u_history2/read_data\[16\]$_DFF_PN0_/Q through patch_2_0_buffer (sg13g2_buf_8)
+    Patch 2: diode beside u_core/u_engine/history_return_q\[144\]$_DFF_PN0_/D
+    patch_2: setup_slow 0.229 hold_slow 0.117 setup_fast 1.091 hold_fast 0.083 ... slew 0 cap 0 fanout 0
+
+The SRAM input pin of eco-28 came back with round 5 and was cleared as in patch-28, and so was the read-data
+flop behind it in the second pass; the first pass also buffered the driver of the slip threshold's bit 15
+(``u_core/u_regs/_06743_``). No pass left a routing or antenna violation. The layout that sign-off reads is
+patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's own extraction, no pin over its slew,
+load or fanout limit.

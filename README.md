@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is eco-27, the routed die of the repaired RTL with the carry-select subtractors after the ECO stage's six rounds (3188a83, runs/run-27.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
+The picture is patch-29, the routed die of the repaired RTL after the ECO and patch stages (f1b1b88, runs/run-29.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 (which grt-29 repeats) and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
 
-**Status: not signed off; the repaired RTL's layout meets timing and misses clock slew on 37 ring-clock pins.** Five faults of the RTL were found at the ports after release 1.0 and repaired in one change (a2e36f2, runs/run-26.rst): a result read that met a record write was answered too late for the four-edge ring gap, a result read with nothing waiting judged that three cycles late, a reset released while `pps` was high made a false mark, a second BIST from the pin showed the previous result for two cycles, and a later `CONTROL` write changed how a station enabled with `START_ON_MARK` 1 started. The bench's power-virus window now holds the toggling input alone (22.4 us; it was 74.4 us, 70% of it without the ADC clock). The loop engine's carrier and code steps subtract through carry-select adders (356a577), which its first layout (eco-26, -0.728 ns) had missed on. That RTL was laid out from its placement on (route-27, no routing violations), and the ECO stage met in its sixth round (eco-27). The whole `make signoff` run on it (signoff-27, on 3188a83, runs/run-27.rst) reads setup +0.183 ns at the slow corner and hold +0.081 ns at the fast one, met in every mode, and fails clock slew at the typical corner: 37 register clock pins of the ring clock read up to 0.282 ns against 0.15 ns, behind ten leaf buffers that the tree builder left beside the tree's root, 240 to 350 um from their registers. That item stands in signoff/pending. The ECO rounds now move such leaf buffers to their registers (02da357), and when no round is met the stage keeps the best one (983820b); the layout of those ECO rounds is not signed off yet. In signoff-27, apart from clock slew and the tool: row of routing's top_layer item, every check that ended passes: LVS (26 of 26), netlist simulation (24 of 24), drop, power, mutants, bench (17 of 17), coverage, equivalence, crossings and constraints; its DRC check with the kit's extra decks had not ended when this was written, so the run has no verdict here. On the virus window the die draws 142.5 mW by the power check's instance table; at 1.25 times that the drop is 9.49 mV on VDD and 6.55 mV on VSS against 24 mV, the current density at most 36.5% of 70% of the limit, and the timing with each clock cell derated by its own drop is met (+0.17 ns setup, +0.080 ns hold). The own checks pass on it (skew 0.501 ns at slow, the SRAM clocks ahead of their read-data registers by 0.291 ns at the least, four-state reset, scan shift, pad list, signal layers). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off; the sign-off run of the current layout (signoff-29) has not ended.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). Figures of sign-off on patch-29 are given below as its checks end. The same ECO rounds, kept at their sixth round, were laid out in run-28 (patch-28): there sign-off met clock slew at the typical corner, which eco-27 had missed on 37 ring-clock pins, and passed every check that ended before the machine was shut down, with routing's top_layer item open on the tool: row (runs/run-28.rst). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 
@@ -63,7 +63,7 @@ CI runs `.ci/run`, which runs
 
 That is, side by side: the model's self-checks, our SRAM models against the kit's (`make sram-models`, with its bad case) and `signoff run signoff/twrx_chip.toml --only lock,design,bench,coverage,mutants`; and the flow through global placement with its constraint, supply and macro checks in every mode, `signoff run --early` on the placed database, and the floorplan check (`tests/check_floorplan.tcl`) on the placed database and on a database broken on purpose, where it must fail.
 
-Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make eco-gds` (the ECO stage's rounds on the routed die, until one is met and six at most, and its sealed and filled GDS, which is the layout that everything after it reads), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check, the scan shift, the pad list and signals on Metal1 to Metal5, each with its bad case; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make views` after it (GDS, LEF, Liberty and SPEF for each corner, netlist, the mode SDCs and the derated timing report in `build/views/`), `make pictures` (layout, IR map at 1.25 times the virus power with its power shares, and congestion map for runs/), and `scripts/path_excerpts.py` (the worst setup and hold path of each mode from a sign-off run's reports, for runs/).
+Other targets: `make bench` (the testbench under sign-off), `make vectors` (regenerate `tests/cases/` from the model), `make place` and `make place-report` (the flow to detailed placement and its timing per mode), `make gds` (the flow to the sealed and filled GDS), `make eco` (the ECO stage's rounds on the routed die, until one is met and six at most; a round is met with slew and load misses left only of the kinds that the patch stage clears), `make patch-gds` (the patch stage, which buffers the SRAM input pins and the drivers that the ECO's kept round leaves over their slew or load limits, and its sealed and filled GDS, which is the layout that everything after it reads), `make signoff` (everything from a clean checkout, then the whole sign-off run and `make own-checks`: skew and insertion, current density, derated timing, the four-state reset check, the scan shift, the pad list and signals on Metal1 to Metal5, each with its bad case; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make views` after it (GDS, LEF, Liberty and SPEF for each corner, netlist, the mode SDCs and the derated timing report in `build/views/`), `make pictures` (layout, IR map at 1.25 times the virus power with its power shares, and congestion map for runs/), and `scripts/path_excerpts.py` (the worst setup and hold path of each mode from a sign-off run's reports, for runs/).
 
 ## Layout of the repository
 

@@ -16,37 +16,37 @@ The picture is patch-29, the routed die of the repaired RTL after the ECO and pa
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-27, eco-27, route-27 or grt-27 are of the repaired RTL with the carry-select subtractors (3188a83); rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
+Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-29, patch-29 or route-29 are of the current layout (f1b1b88); rows that name signoff-27, eco-27 or grt-27 are of the earlier layout of the same RTL (3188a83), whose flow stages route-29 repeats; rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | cells | about 33,000, with `NUM_CORRELATORS` 4 to 6 | 52,527 at 4, 54,948 at 5, 57,344 at 6 (flat count, no buffers), so 4; 81,058 in the flow's synthesis of the frozen RTL, 14,548 registers | runs/synthesis.rst (5a3afce), run-14 (864a420) |
 | sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | bench-26, `virus` (c1f6f8c) |
 | carrier loop latency | at most 16 cycles without contention | 13 cycles | bench-26, `track` (c1f6f8c); 13 also on 356a577 (function2) |
-| bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults`, `ring_timing` and `marks` included | bench-26 (c1f6f8c); 17 of 17 again in signoff-27 (3188a83) |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults`, `ring_timing` and `marks` included | bench-26 (c1f6f8c); 17 of 17 again in signoff-29 (f1b1b88) |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | bench-26 mutants (c1f6f8c); the mutants check passes again in signoff-27 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | bench-26 coverage (c1f6f8c); the coverage check passes again in signoff-27 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | bench-26 coverage (c1f6f8c); the coverage check passes again in signoff-29 |
 | netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-27 gatesim on eco-27 |
-| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-27 |
+| netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-29 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
-| setup and hold, routed, every mode and corner | met | met: setup +0.183 ns (func and bist, slow), hold +0.081 ns (every mode, fast), recovery +1.490 ns and removal +0.781 ns; eco-26 of the RTL before the carry-select subtractors had stopped at -0.728 ns | signoff-27 (3188a83, eco-27) |
-| electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit (signoff-17: 14 and 33 pins; route-24 before the ECO: 2, 33 and 3) | signoff-25 |
-| clock slew | 150 ps at the typical corner | not met: 37 ring-clock register pins over, worst 281.5 ps (`u_core/u_ring/request_address[9]`), in every mode; release 1.0 had none over | signoff-27; pending |
-| global routing | no overflow | none; 9.11 m of wire | grt-27 (3188a83) |
-| detailed routing, DRC of the router | clean | route-27: no violations (64 minutes at 14 threads); each of the ECO stage's six rounds routed with none, and sign-off's antenna check passes | route-27, eco-27, signoff-27 |
+| setup and hold, routed, every mode and corner | met | met: setup +0.229 ns (func and bist, slow), hold +0.081 ns (every mode, fast), recovery +1.487 ns and removal +0.679 ns (60 of 60 items); the ECO stage's own extraction read +0.229 and +0.083 ns | signoff-29 (f1b1b88, patch-29) |
+| electrical rules | slew, capacitance, fanout | met: no pin over its slew, load or fanout limit, 28 of 28 items (route-29 before the ECO: 48, 54 and 3 pins; the ECO's kept round left 1 slew and 1 load pin, which the patch stage cleared) | signoff-29 |
+| clock slew | 150 ps at the typical corner | met: clocks passes, 27 of 27 items, in every mode (eco-27 had 37 ring-clock register pins over, worst 281.5 ps, behind leaf buffers that the ECO rounds now move to their registers) | signoff-29 |
+| global routing | no overflow | none; 9.11 m of wire | grt-27 (3188a83); grt-29 repeats it |
+| detailed routing, DRC of the router | clean | route-29: no violations (58 minutes at 14 threads); each of the ECO stage's five rounds and both patch passes routed with none, and sign-off's antenna check passes | route-29, eco-29, patch-29, signoff-29 |
 | LVS | clean | passes, 26 of 26 items | signoff-27 lvs |
 | DRC of the kit's decks | clean | eco-27: not judged yet, since signoff-27's drc check with the extra decks had not ended when this was written; eco-24: every rule item of the main, density and extra decks passes; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,806 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-27 |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.501 ns at slow, 0.314 ns typical, 0.230 ns fast, insertion at most 2.716 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-27 |
 | SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-27 |
-| power | on the power-virus window | power check passes (5 of 5); its instance table sums to 142.5 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); route-26 before its ECO read 139.8 mW, release 1.0 127.2 mW on the old 74.4 us window | signoff-27 power on eco-27 |
+| power | on the power-virus window | power check passes (5 of 5); its instance table sums to 142.5 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); release 1.0 read 127.2 mW on the old 74.4 us window | signoff-29 power on patch-29 |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.59 mV (0.63%) and VSS 5.24 mV at the virus power, so 9.49 and 6.55 mV at 1.25 times it | signoff-27 ir on eco-27 |
 | DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-27 |
 | derated timing | met with each clock cell derated by its own drop | met: setup +0.17 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-27 |
 | four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on eco-27 |
 | scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist (a first run beside the sign-off run timed out at 900 s and failed; run again alone, it passed) | `make scan-sim` on eco-27 |
-| crossings | every crossing listed with its scheme | passes in func, shift and bist | signoff-27 |
-| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-27 |
+| crossings | every crossing listed with its scheme | passes in func, shift and bist (16 of 16) | signoff-29 |
+| constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-29 |
 | pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on eco-27 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |

@@ -36,18 +36,18 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | detailed routing, DRC of the router | clean | route-29: no violations (58 minutes at 14 threads); each of the ECO stage's five rounds and both patch passes routed with none, and sign-off's antenna check passes | route-29, eco-29, patch-29, signoff-29 |
 | LVS | clean | passes, 26 of 26 items | signoff-27 lvs |
 | DRC of the kit's decks | clean | eco-27: not judged yet, since signoff-27's drc check with the extra decks had not ended when this was written; eco-24: every rule item of the main, density and extra decks passes; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc |
-| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,806 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row | `make signal-layers` on signoff-27 |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.501 ns at slow, 0.314 ns typical, 0.230 ns fast, insertion at most 2.716 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-27 |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-27 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,840 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row (tried again in signoff-29) | `make signal-layers` on patch-29 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.487 ns at slow, 0.306 ns typical, 0.222 ns fast, insertion at most 2.702 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-29 |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-29 |
 | power | on the power-virus window | power check passes (5 of 5); its instance table sums to 142.5 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); release 1.0 read 127.2 mW on the old 74.4 us window | signoff-29 power on patch-29 |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.59 mV (0.63%) and VSS 5.24 mV at the virus power, so 9.49 and 6.55 mV at 1.25 times it | signoff-27 ir on eco-27 |
 | DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-27 |
 | derated timing | met with each clock cell derated by its own drop | met: setup +0.17 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-27 |
-| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on eco-27 |
-| scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist (a first run beside the sign-off run timed out at 900 s and failed; run again alone, it passed) | `make scan-sim` on eco-27 |
+| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on patch-29 |
+| scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist | `make scan-sim` on patch-29 |
 | crossings | every crossing listed with its scheme | passes in func, shift and bist (16 of 16) | signoff-29 |
 | constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-29 |
-| pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on eco-27 |
+| pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on patch-29 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 

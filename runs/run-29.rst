@@ -64,3 +64,26 @@ flop behind it in the second pass; the first pass also buffered the driver of th
 (``u_core/u_regs/_06743_``). No pass left a routing or antenna violation. The layout that sign-off reads is
 patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's own extraction, no pin over its slew,
 load or fanout limit.
+
+signoff-29
+----------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` went on from the patch stage into the sign-off command at 07:21.
+Checks as they ended (their times in seconds from the run's start):
+
+- lock, design 14 of 14, size, structure 6 of 6, antenna, crossings 16 of 16, placement 3 of 3, equiv 6 of 6,
+  bench 17 of 17, rtl 6 of 6, grid 11 of 11, coverage 3 of 3, parasitics 3 of 3, electrical 28 of 28,
+  corners 15 of 15, exceptions, constrained 26 of 26, sdc 31 of 31, macros 11 of 11: pass, by 793 s;
+- slack 60 of 60 (555 s): setup +0.229 ns at the slow corner in func and bist, +2.797 ns in shift; hold
+  +0.081 ns at the fast corner in every mode; recovery +1.487 ns; removal +0.679 ns;
+- clocks 27 of 27 (763 s), clock slew at the typical corner included;
+- power 5 of 5 (970 s): the instance table sums to 142.5 mW on the virus window, 0.80 mW of it in the SRAMs;
+- routing open, 5 of 6 (1985 s): top_layer reads the 28 signal ports at their bond pads on TopMetal2, as in
+  every run since route-17; the tool: row stays.
+
+Own checks on patch-29, run beside the sign-off run (``make -k clock-report clock-report-bad xprop xprop-bad
+pad-list pad-list-bad signal-layers signal-layers-bad scan-sim scan-sim-bad``), each bad case failing as it
+must: skew 0.487 ns at slow, 0.306 ns typical and 0.222 ns fast, insertion at most 2.702 ns, the seven SRAMs
+ahead of their read-data registers by 0.693, 0.432 and 0.291 ns at the least; xprop passes in func and bist;
+the pad list matches on 60 pads and doc/pad_list.csv comes out unchanged; no signal or clock shape above
+Metal5 on 101,840 nets; scan shift passes on four chains of 3,636 to 3,637 flops, 14,547 in all.

@@ -78,6 +78,7 @@ Checks as they ended (their times in seconds from the run's start):
   +0.081 ns at the fast corner in every mode; recovery +1.487 ns; removal +0.679 ns;
 - clocks 27 of 27 (763 s), clock slew at the typical corner included;
 - power 5 of 5 (970 s): the instance table sums to 142.5 mW on the virus window, 0.80 mW of it in the SRAMs;
+- lvs 26 of 26 (2213 s);
 - routing open, 5 of 6 (1985 s): top_layer reads the 28 signal ports at their bond pads on TopMetal2, as in
   every run since route-17; the tool: row stays.
 

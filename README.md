@@ -34,8 +34,8 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | clock slew | 150 ps at the typical corner | met: clocks passes, 27 of 27 items, in every mode (eco-27 had 37 ring-clock register pins over, worst 281.5 ps, behind leaf buffers that the ECO rounds now move to their registers) | signoff-29 |
 | global routing | no overflow | none; 9.11 m of wire | grt-27 (3188a83); grt-29 repeats it |
 | detailed routing, DRC of the router | clean | route-29: no violations (58 minutes at 14 threads); each of the ECO stage's five rounds and both patch passes routed with none, and sign-off's antenna check passes | route-29, eco-29, patch-29, signoff-29 |
-| LVS | clean | passes, 26 of 26 items | signoff-27 lvs |
-| DRC of the kit's decks | clean | eco-27: not judged yet, since signoff-27's drc check with the extra decks had not ended when this was written; eco-24: every rule item of the main, density and extra decks passes; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc |
+| LVS | clean | passes, 26 of 26 items | signoff-29 lvs |
+| DRC of the kit's decks | clean | patch-29: not judged yet, since signoff-29's drc check with the extra decks had not ended when this was written (no layout after eco-24 has a DRC result); eco-24: every rule item of the main, density and extra decks passes; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc |
 | signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,840 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row (tried again in signoff-29) | `make signal-layers` on patch-29 |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.487 ns at slow, 0.306 ns typical, 0.222 ns fast, insertion at most 2.702 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-29 |
 | SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-29 |

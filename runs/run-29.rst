@@ -79,6 +79,8 @@ Checks as they ended (their times in seconds from the run's start):
 - clocks 27 of 27 (763 s), clock slew at the typical corner included;
 - power 5 of 5 (970 s): the instance table sums to 142.5 mW on the virus window, 0.80 mW of it in the SRAMs;
 - lvs 26 of 26 (2213 s);
+- ir 2 of 2 (3580 s): worst static drop 7.59 mV (0.63%) on VDD and 5.24 mV on VSS at the virus power, so
+  9.49 and 6.55 mV at 1.25 times it, against 24 mV;
 - routing open, 5 of 6 (1985 s): top_layer reads the 28 signal ports at their bond pads on TopMetal2, as in
   every run since route-17; the tool: row stays.
 
@@ -88,3 +90,15 @@ must: skew 0.487 ns at slow, 0.306 ns typical and 0.222 ns fast, insertion at mo
 ahead of their read-data registers by 0.693, 0.432 and 0.291 ns at the least; xprop passes in func and bist;
 the pad list matches on 60 pads and doc/pad_list.csv comes out unchanged; no signal or clock shape above
 Metal5 on 101,840 nets; scan shift passes on four chains of 3,636 to 3,637 flops, 14,547 in all.
+
+Own checks that read the drop, after the ir check ended (``make -k current-density current-density-bad
+derated-timing derated-timing-bad``), each bad case failing as it must:
+
+- current density at 1.25 times the virus power: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%),
+  TopVia1 21.0%, every other layer under 19%;
+- derated timing, each of 6,904 clock cells derated by its own drop at 1.25 times (at most 15.98 mV), on top of
+  each mode's OCV: setup +0.218 ns at slow in func and bist (+0.229 ns without the derate), +2.797 ns in shift;
+  hold +0.080 ns at fast in every mode.
+
+``make picture-ir`` reads the run's report.json, which the sign-off command writes when the run ends; it
+failed for want of it when tried at this point, and is run again after the run.

@@ -40,9 +40,9 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.487 ns at slow, 0.306 ns typical, 0.222 ns fast, insertion at most 2.702 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-29 |
 | SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-29 |
 | power | on the power-virus window | power check passes (5 of 5); its instance table sums to 142.5 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); release 1.0 read 127.2 mW on the old 74.4 us window | signoff-29 power on patch-29 |
-| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.59 mV (0.63%) and VSS 5.24 mV at the virus power, so 9.49 and 6.55 mV at 1.25 times it | signoff-27 ir on eco-27 |
-| DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-27 |
-| derated timing | met with each clock cell derated by its own drop | met: setup +0.17 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-27 |
+| static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.59 mV (0.63%) and VSS 5.24 mV at the virus power, so 9.49 and 6.55 mV at 1.25 times it (ir 2 of 2) | signoff-29 ir on patch-29 |
+| DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-29 |
+| derated timing | met with each clock cell derated by its own drop | met: setup +0.218 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-29 |
 | four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on patch-29 |
 | scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist | `make scan-sim` on patch-29 |
 | crossings | every crossing listed with its scheme | passes in func, shift and bist (16 of 16) | signoff-29 |

@@ -81,6 +81,7 @@ Checks as they ended (their times in seconds from the run's start):
 - lvs 26 of 26 (2213 s);
 - ir 2 of 2 (3580 s): worst static drop 7.59 mV (0.63%) on VDD and 5.24 mV on VSS at the virus power, so
   9.49 and 6.55 mV at 1.25 times it, against 24 mV;
+- mutants 2 of 2 (5037 s) and gatesim 24 of 24 (5106 s), bist on all seven SRAMs included;
 - routing open, 5 of 6 (1985 s): top_layer reads the 28 signal ports at their bond pads on TopMetal2, as in
   every run since route-17; the tool: row stays.
 

@@ -24,9 +24,9 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | sample rate | 40 MS/s into all nine contexts | 40.006 MS/s | bench-26, `virus` (c1f6f8c) |
 | carrier loop latency | at most 16 cycles without contention | 13 cycles | bench-26, `track` (c1f6f8c); 13 also on 356a577 (function2) |
 | bench | every run passes | 12 of 12 runs, 17 of 17 items, `bist_faults`, `ring_timing` and `marks` included | bench-26 (c1f6f8c); 17 of 17 again in signoff-29 (f1b1b88) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | bench-26 mutants (c1f6f8c); the mutants check passes again in signoff-27 |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, no survivor | bench-26 mutants (c1f6f8c); the mutants check passes again in signoff-29 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | bench-26 coverage (c1f6f8c); the coverage check passes again in signoff-29 |
-| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-27 gatesim on eco-27 |
+| netlist simulation | the bench on the synthesized and final netlists | passes, 24 of 24 items, `bist` included, so BIST passes on all seven SRAMs | signoff-29 gatesim on patch-29 |
 | netlist against RTL | equal | rtl passes (6 of 6) and equiv passes (6 of 6) | signoff-29 |
 | placed setup, slow corner, func (trial netlist) | WNS no worse than -0.42 ns | met: worst clk path +0.001 ns (place-14), +0.029 ns (place-15) | place-14 (864a420), place-15 (8bac05c) |
 | setup and hold, routed, every mode and corner | met | met: setup +0.229 ns (func and bist, slow), hold +0.081 ns (every mode, fast), recovery +1.487 ns and removal +0.679 ns (60 of 60 items); the ECO stage's own extraction read +0.229 and +0.083 ns | signoff-29 (f1b1b88, patch-29) |

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is patch-29, the routed die of the repaired RTL after the ECO and patch stages (f1b1b88, runs/run-29.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 (which grt-29 repeats) and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
 
-**Status: not signed off; the sign-off run of the current layout (signoff-29) has not ended.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). Figures of sign-off on patch-29 are given below as its checks end. The same ECO rounds, kept at their sixth round, were laid out in run-28 (patch-28): there sign-off met clock slew at the typical corner, which eco-27 had missed on 37 ring-clock pins, and passed every check that ended before the machine was shut down, with routing's top_layer item open on the tool: row (runs/run-28.rst). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off; the sign-off run of the current layout (signoff-29) passes every check that has ended, but for the tool: row of routing, and its DRC check has not ended.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-29 on patch-29, timing (setup +0.229 ns at slow, hold +0.081 ns at fast), clock slew, electrical rules, LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings and constraints pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers); routing's top_layer item stays open on its tool: row; the drc check with the kit's extra decks was still running when this was written, so the run has no verdict here. The same ECO rounds, kept at their sixth round, were laid out in run-28 (patch-28): there sign-off met clock slew at the typical corner, which eco-27 had missed on 37 ring-clock pins, and passed every check that ended before the machine was shut down, with routing's top_layer item open on the tool: row (runs/run-28.rst). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 

@@ -212,7 +212,7 @@ The die is square, with 15 pads a side in the order of the pad table below, a se
 
    core area = (1,278,602 + 993,795) / 0.52 + 400 x 400 = 4,529,994 um2,
 
-a side of 2,128.4 um, rounded up to whole rows of 3.78 um: 2,131.92 um. Each side of the die adds the seal-ring offset and bond pad (140 um), the pad cells (180 um) and a band of 35 um for the core ring, so the die is 2,131.92 + 2 x 355 = 2,841.92 um square. The floorplan script repeats this derivation from the synthesized netlist of each run. The RTL is frozen at 864a420, so from there on the side stays 2,131.92 um, and an RTL change needs a reason from a report, a review or a failing test.
+a side of 2,128.4 um, rounded up to whole rows of 3.78 um: 2,131.92 um. Each side of the die adds the seal-ring offset and bond pad (140 um), the pad cells (180 um) and a band of 35 um for the core ring, so the die is 2,131.92 + 2 x 355 = 2,841.92 um square. The RTL is frozen at 864a420, and from there on the side stays 2,131.92 um. The floorplan script holds it and prints the starting utilization of each run's synthesized netlist, which is 52.1% for the RTL with the repairs of a2e36f2. An RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,8 @@ if {abs($core_width - $core_height) > 4.0} {
 
 # Utilization
 # The starting utilization counts the synthesized cells (ABC buffers left out) and the SRAMs over the core less
-# the keep-out, and must come out at 52% within the rounding to whole rows.
+# the keep-out, and must come out within a point of 52%, which covers the rounding to whole rows and the RTL
+# changes after freeze, since the side is fixed then.
 set keepout_side 400.0
 set free_area [expr {$core_width * $core_height - $keepout_side * $keepout_side}]
 set sram_area 0.0

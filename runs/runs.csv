@@ -71,20 +71,22 @@ eco-26a,2026-12-25,f14bb60,eco,-1.175,-28.30,0.079,,0,4545083,,,first ECO start 
 power-26,2026-12-25,3a93220,signoff,,,,,,,,,signoff run --only power and ir on route-26 (flow's routed die before the ECO) on the 22.4 us virus window: power 139.81 mW (SRAMs 0.80 mW); drop VDD 7.19 mV VSS 5.73 mV (8.99 and 7.16 mV at 1.25 x); make current-density 31.8% of 70% of the limit (Metal1 VSS)
 eco-26,2026-12-25,90a1f33,eco,-0.728,-1.55,0.081,,0,4545083,,,ECO on route-26 with chains taken out in each round: round 1 -0.678 ns (114 chain buffers out; 43 min); round 2 -0.733 ns slew cap fanout 0; round 3 -0.728 ns TNS -1.55; worst the engine's phase subtractor into phase_step_q[31] (0.29 pF wire; launch clock 0.40 ns late; estimates 0.7 ns optimistic); stopped after round 3
 function2,2026-12-25,356a577,bench,,,,,,,,,carry-select subtractors for the engine's carrier and code steps: bench 17 of 17; coverage 3 of 3; mutants 30 of 30 and 20 of 20
-place-27,2026-12-25,356a577,detail_place,0.00,0.00,-0.70,,,4545083,,,make place from an empty build in a clone: func worst setup met on slow placement estimates with ideal clocks; phase_step_q +0.47 ns (route-26's placement -0.59), code_step_q +0.55 (+0.24); not laid out further
+place-27,2026-12-25,356a577,detail_place,0.00,0.00,-0.70,,,4560830,,,make place from an empty build in a clone: func worst setup met on slow placement estimates with ideal clocks; phase_step_q +0.47 ns (route-26's placement -0.59), code_step_q +0.55 (+0.24); not laid out further
 ci-26c,2026-12-25,356a577,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside place-27: passed in 1862 s
-cts-27,2026-12-25,356a577,cts,0.054,0.0,,,,4545083,,,make final in the place-27 clone: the clock tree stage's setup repair ended at +0.054 ns on placement estimates (cts-26: -1.185 ns); not run further when recorded
+cts-27,2026-12-25,356a577,cts,0.054,0.0,,,,4560830,,,make final in the place-27 clone: the clock tree stage's setup repair ended at +0.054 ns on placement estimates (cts-26: -1.185 ns); not run further when recorded
 ci-27,2026-12-25,3188a83,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside the clock tree stage of make signoff: passed in 1528 s
-grt-27,2026-12-25,3188a83,global_route,-0.59,-12.98,0.01,0,,4545083,,,make signoff (build seeded with place-27's stages of equal stamps): tree 35.5 min (setup repair +0.054 ns as cts-27); global-route repair to -0.000 on estimates then 4 chains 77 buffers out; no overflow 9.11 m; 26 min (grt-26 -1.36 ns)
-route-27,2026-12-25,3188a83,detail_route,-1.720,-323.58,-0.059,0,0,4545083,,,14 threads no violations (64 min) 7.10 m 792122 vias; ECO round-0 extraction: worst lane 0 word clock gates behind a nor2_2 and inv_1 on over 0.2 pF (slew 48 cap 54 fanout 3 pins); recovery -0.050 ns
-eco-27,2026-12-25,3188a83,eco,0.183,0.0,0.080,,0,4545083,,,ECO stage on route-27: rounds 1 -0.588 2 +0.067 (cap 1) 3 +0.102 4 -0.079 5 -0.049 6 +0.207 met and kept; renamed result +0.183 ns slow setup hold +0.084 slow +0.080 fast; no router violations in any round; 2 h 11 min
-signoff-27a,2026-12-25,3188a83,signoff,0.183,0.0,0.081,,,4545083,,,make signoff JOBS=8 SIGNOFF_FLAGS=--record on eco-27 while running: slack 60/60 corners 15/15 lvs 26/26 power bench 17/17 coverage equiv pass; clocks fail slew at typical 281.54 ps on 37 ring-clock pins; routing top_layer open (tool row); ir gatesim mutants drc not yet ended when recorded; make clock-report skew 0.501/0.314/0.230 ns SRAM margin 0.693/0.432/0.291 ns
+grt-27,2026-12-25,3188a83,global_route,-0.59,-12.98,0.01,0,,4560830,,,make signoff (build seeded with place-27's stages of equal stamps): tree 35.5 min (setup repair +0.054 ns as cts-27); global-route repair to -0.000 on estimates then 4 chains 77 buffers out; no overflow 9.11 m; 26 min (grt-26 -1.36 ns)
+route-27,2026-12-25,3188a83,detail_route,-1.720,-323.58,-0.059,0,0,4560830,,,14 threads no violations (64 min) 7.10 m 792122 vias; ECO round-0 extraction: worst lane 0 word clock gates behind a nor2_2 and inv_1 on over 0.2 pF (slew 48 cap 54 fanout 3 pins); recovery -0.050 ns
+eco-27,2026-12-25,3188a83,eco,0.183,0.0,0.080,,0,4560830,,,ECO stage on route-27: rounds 1 -0.588 2 +0.067 (cap 1) 3 +0.102 4 -0.079 5 -0.049 6 +0.207 met and kept; renamed result +0.183 ns slow setup hold +0.084 slow +0.080 fast; no router violations in any round; 2 h 11 min
+signoff-27a,2026-12-25,3188a83,signoff,0.183,0.0,0.081,,,4560830,,,make signoff JOBS=8 SIGNOFF_FLAGS=--record on eco-27 while running: slack 60/60 corners 15/15 lvs 26/26 power bench 17/17 coverage equiv pass; clocks fail slew at typical 281.54 ps on 37 ring-clock pins; routing top_layer open (tool row); ir gatesim mutants drc not yet ended when recorded; make clock-report skew 0.501/0.314/0.230 ns SRAM margin 0.693/0.432/0.291 ns
 ci-27b,2026-12-25,3a75044,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-27 the trial-28 ECO stage and the own checks: passed in 3883 s
-eco-28,2026-12-25,02da357,eco,0.133,0.0,0.083,,0,4545083,,,ECO stage on route-27 with far leaf buffers moved: rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 6 +0.133 ns setup at slow; none met (one SRAM input pin 0.600 ns against 0.595 ns from round 2 on); the keep rule fell back to round 6
-patch-28,2026-12-25,a459709,patch,0.133,0.0,0.083,,0,4545083,,,patch stage on eco-28: pass 1 buf_4 at the SRAM input pin; pass 2 buf_8 at a read-data flop over its load limit and one diode; slew load and fanout 0; no routing violation; about 12 min a pass
+eco-28,2026-12-25,02da357,eco,0.133,0.0,0.083,,0,4560830,,,ECO stage on route-27 with far leaf buffers moved: rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 6 +0.133 ns setup at slow; none met (one SRAM input pin 0.600 ns against 0.595 ns from round 2 on); the keep rule fell back to round 6
+patch-28,2026-12-25,a459709,patch,0.133,0.0,0.083,,0,4560830,,,patch stage on eco-28: pass 1 buf_4 at the SRAM input pin; pass 2 buf_8 at a read-data flop over its load limit and one diode; slew load and fanout 0; no routing violation; about 12 min a pass
 ci-28,2026-12-25,a459709,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside signoff-28: passed in 1397 s
-signoff-28,2026-12-26,a459709,signoff,0.133,0.0,0.081,,,4545083,,,make signoff JOBS=8 on patch-28 stopped by a machine shut-down: slack 60/60 corners 15/15 power 142.5 mW and 22 other checks pass; clocks 27/28 only on the stale clock slew pending row (item met); routing top_layer open (tool row); ir lvs gatesim mutants drc not ended
+signoff-28,2026-12-26,a459709,signoff,0.133,0.0,0.081,,,4560830,,,make signoff JOBS=8 on patch-28 stopped by a machine shut-down: slack 60/60 corners 15/15 power 142.5 mW and 22 other checks pass; clocks 27/28 only on the stale clock slew pending row (item met); routing top_layer open (tool row); ir lvs gatesim mutants drc not ended
 ci-29,2026-12-26,f1b1b88,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside make final: passed in 1175 s
-route-29,2026-12-26,f1b1b88,detail_route,-1.720,-323.58,0.019,0,0,4545083,,,make final from an empty build (2 h 05 min): tree +0.054 ns on estimates; global route -0.59 ns no overflow; 14 threads no violations (58 min) 792122 vias; ECO round-0 extraction as route-27
-eco-29,2026-12-26,f1b1b88,eco,0.229,0.0,0.083,,0,4545083,,,rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 ns setup at slow as eco-28; round 5 met under the new keep rule (its one slew and one load miss are of the kinds the patch clears) and kept; no routing violations; 2 h 12 min
-patch-29,2026-12-26,f1b1b88,patch,0.229,0.0,0.083,,0,4545083,,,pass 1 buf_4 at the history SRAM input pin and buf_8 at the slip threshold bit 15 driver (one diode); pass 2 buf_8 at the history read-data flop (one diode); slew load and fanout 0; no routing or antenna violations; 26 min
+route-29,2026-12-26,f1b1b88,detail_route,-1.720,-323.58,0.019,0,0,4560830,,,make final from an empty build (2 h 05 min): tree +0.054 ns on estimates; global route -0.59 ns no overflow; 14 threads no violations (58 min) 792122 vias; ECO round-0 extraction as route-27
+eco-29,2026-12-26,f1b1b88,eco,0.229,0.0,0.083,,0,4560830,,,rounds 1 -0.285 2 +0.041 3 +0.040 4 -0.053 5 +0.229 ns setup at slow as eco-28; round 5 met under the new keep rule (its one slew and one load miss are of the kinds the patch clears) and kept; no routing violations; 2 h 12 min
+patch-29,2026-12-26,f1b1b88,patch,0.229,0.0,0.083,,0,4560830,,,pass 1 buf_4 at the history SRAM input pin and buf_8 at the slip threshold bit 15 driver (one diode); pass 2 buf_8 at the history read-data flop (one diode); slew load and fanout 0; no routing or antenna violations; 26 min
+ci-30,2026-12-26,49cf61a,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside the drc check: passed in 1323 s
+signoff-30,2026-12-26,49cf61a,signoff,0.229,0.0,0.081,,0,4560830,1946660,,make signoff JOBS=8 --record on patch-29 (flow as f1b1b88): SIGNOFF FAIL on goals die_area_um2 8098010 against 8076510 (core one row over the freeze side); drc 3 of 3 (13162 s) and 26 other checks pass; routing top_layer open (tool row); own checks pass

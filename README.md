@@ -4,9 +4,9 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 ![Die](runs/pictures/layout.png)
 
-The picture is patch-29, the routed die of the repaired RTL after the ECO and patch stages (f1b1b88, runs/run-29.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 (which grt-29 repeats) and the IR map of signoff-24 (release 1.0's layout) at 1.25 times the virus power.
+The picture is patch-29, the routed die of the repaired RTL after the ECO and patch stages (f1b1b88, runs/run-29.rst), 2,845.70 um square with a core of 2,135.70 um, one row more each way than the outline (see below): the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 (which grt-29 repeats) and the IR map of patch-29 from signoff-30 at 1.25 times the virus power.
 
-**Status: not signed off; the sign-off run of the current layout (signoff-29) passes every check that has ended, but for the tool: row of routing, and its DRC check has not ended.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-29 on patch-29, timing (setup +0.229 ns at slow, hold +0.081 ns at fast), clock slew, electrical rules, LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings and constraints pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers); routing's top_layer item stays open on its tool: row; the drc check with the kit's extra decks was still running when this was written, so the run has no verdict here. The same ECO rounds, kept at their sixth round, were laid out in run-28 (patch-28): there sign-off met clock slew at the typical corner, which eco-27 had missed on 37 ring-clock pins, and passed every check that ended before the machine was shut down, with routing's top_layer item open on the tool: row (runs/run-28.rst). Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off. The whole sign-off run of the current layout, patch-29 (signoff-30), ends SIGNOFF FAIL on one goal, the die area (8,098,010 um2 against the outline's 8,076,510 um2), with routing's tool: row open; every other check passes, DRC included.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-30 on patch-29, timing (setup +0.229 ns at slow, hold +0.081 ns at fast), clock slew, electrical rules, DRC (every rule item of the main, density and extra decks), LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings and constraints pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers); routing's top_layer item stays open on its tool: row (runs/run-30.rst). The goals check fails because the floorplan script derived the core side again from the repaired RTL's larger cell area and took it one row up, to 2,135.70 um, where the specification fixes the outline at RTL freeze. 20faeda holds the core at the freeze side of 2,131.92 um (2,841.92 um die, 52.1% starting utilization), so `make signoff` at the current commit lays out a new die; that layout (run-31) has not been through the ECO and patch stages or sign-off, and the figures below are of patch-29 until it has. The miss stands in signoff/pending. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 
@@ -16,7 +16,7 @@ The picture is patch-29, the routed die of the repaired RTL after the ECO and pa
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-29, patch-29 or route-29 are of the current layout (f1b1b88); rows that name signoff-27, eco-27 or grt-27 are of the earlier layout of the same RTL (3188a83), whose flow stages route-29 repeats; rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
+Figures come from the runs named, at the commit given; runs/ keeps their records. Rows that name signoff-30, signoff-29, patch-29 or route-29 are of the current layout (f1b1b88), which sign-off ran whole in signoff-30 with the figures of signoff-29; rows that name signoff-27, eco-27 or grt-27 are of the earlier layout of the same RTL (3188a83), whose flow stages route-29 repeats; rows that name signoff-25, eco-24 or route-24 are of release 1.0, the layout of the RTL before the repairs of a2e36f2.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | global routing | no overflow | none; 9.11 m of wire | grt-27 (3188a83); grt-29 repeats it |
 | detailed routing, DRC of the router | clean | route-29: no violations (58 minutes at 14 threads); each of the ECO stage's five rounds and both patch passes routed with none, and sign-off's antenna check passes | route-29, eco-29, patch-29, signoff-29 |
 | LVS | clean | passes, 26 of 26 items | signoff-29 lvs |
-| DRC of the kit's decks | clean | patch-29: not judged yet, since signoff-29's drc check with the extra decks had not ended when this was written (no layout after eco-24 has a DRC result); eco-24: every rule item of the main, density and extra decks passes; Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-25 drc |
+| DRC of the kit's decks | clean | passes, 3 of 3 items: every rule item of the main, density and extra decks; the 892 Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-30 drc on patch-29 (3 h 39 min) |
 | signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,840 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row (tried again in signoff-29) | `make signal-layers` on patch-29 |
 | core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.487 ns at slow, 0.306 ns typical, 0.222 ns fast, insertion at most 2.702 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-29 |
 | SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-29 |
@@ -49,6 +49,7 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-29 |
 | pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on patch-29 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
+| die outline | set at RTL freeze: 2,841.92 um square, at most 8,076,510 um2 | missed: 8,098,010 um2 (2,845.70 um square) on patch-29, since the floorplan script followed the cell area; 20faeda holds the freeze side, its layout not yet through sign-off | signoff-30 goals (f1b1b88) |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 
 ## Tools

@@ -1,0 +1,37 @@
+run-31: the die laid out again on the outline fixed at RTL freeze
+=================================================================
+
+20faeda holds the core at 2,131.92 um (die 2,841.92 um square), the outline set at RTL freeze, where route-29
+had a core one row larger (runs/run-30.rst). Nothing else of the RTL or the flow changed, so this run shows
+what one row less each way does to the same netlist. ``make final`` started at 14:27 from an empty build
+folder on /var/cache, in a checkout of 20faeda::
+
+    Floorplan: cells 1289416 um2, SRAMs 993795 um2, starting utilization 52.1%, core side 2131.92 um, die side 2841.92 um
+
+The pads land on release 1.0's places again: ``scripts/pad_list.tcl`` on the floorplan database writes a list
+equal, line for line, to release 1.0's doc/pad_list.csv. The committed list is still that of the larger die
+and is written again by the own check on this run's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-29 (core 2,135.70 um)
+     - run-31 (core 2,131.92 um)
+   * - detailed placement, HPWL
+     - 4,655,695 um
+     - 4,663,503 um
+   * - clock tree stage, setup repair on placement estimates
+     - wns 0.00, tns 0.00
+     - wns 0.00, tns 0.00
+   * - global routing, overflow
+     - none
+     - none (Metal2 35.1%, Metal3 34.4%)
+   * - global routing, setup at slow after repair
+     - -0.59 ns, tns -12.98 ns
+     - -0.36 ns, tns -6.31 ns
+   * - global routing, hold
+     - +0.01 ns
+     - -0.03 ns
+
+Global routing had no overflow and timing close to route-29's, so detailed routing went on.

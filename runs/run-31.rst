@@ -35,3 +35,16 @@ and is written again by the own check on this run's final database.
      - -0.03 ns
 
 Global routing had no overflow and timing close to route-29's, so detailed routing went on.
+
+Detailed routing (15:23 to 16:10, 14 threads) reached no violations in its first pass at the fourth iteration
+(29 minutes, where route-29 needed eight), and ended with none after the stage's repair, 794,594 vias.
+``make final`` ended at 16:13, 1 h 46 min after its start. The ECO stage's measurement of the routed die
+(round 0) against route-29's::
+
+    route-29  0: setup_slow -1.720 hold_slow -0.059 setup_fast 1.127 hold_fast 0.019 setup_tns -323.58
+                 recovery -0.050 removal 0.293 slew 48 cap 54 fanout 3
+    run-31    0: setup_slow -1.438 hold_slow -0.119 setup_fast 1.316 hold_fast -0.037 setup_tns -223.66
+                 recovery -0.234 removal 0.245 slew 2 cap 42 fanout 3
+
+The ECO rounds and the patch stage (``make patch-gds``) started at 16:13 and had not ended when this was
+written, so this layout has no ECO, patch or sign-off figure yet.

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is patch-29, the routed die of the repaired RTL after the ECO and patch stages (f1b1b88, runs/run-29.rst), 2,845.70 um square with a core of 2,135.70 um, one row more each way than the outline (see below): the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-27 (which grt-29 repeats) and the IR map of patch-29 from signoff-30 at 1.25 times the virus power.
 
-**Status: not signed off. The whole sign-off run of the current layout, patch-29 (signoff-30), ends SIGNOFF FAIL on one goal, the die area (8,098,010 um2 against the outline's 8,076,510 um2), with routing's tool: row open; every other check passes, DRC included.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-30 on patch-29, timing (setup +0.229 ns at slow, hold +0.081 ns at fast), clock slew, electrical rules, DRC (every rule item of the main, density and extra decks), LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings and constraints pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers); routing's top_layer item stays open on its tool: row (runs/run-30.rst). The goals check fails because the floorplan script derived the core side again from the repaired RTL's larger cell area and took it one row up, to 2,135.70 um, where the specification fixes the outline at RTL freeze. 20faeda holds the core at the freeze side of 2,131.92 um (2,841.92 um die, 52.1% starting utilization), so `make signoff` at the current commit lays out a new die; that layout (run-31) reached global routing with no overflow at -0.36 ns setup (runs/run-31.rst), but has not been through the ECO and patch stages or sign-off, and the figures below are of patch-29 until it has. The miss stands in signoff/pending. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off. The whole sign-off run of the current layout, patch-29 (signoff-30), ends SIGNOFF FAIL on one goal, the die area (8,098,010 um2 against the outline's 8,076,510 um2), with routing's tool: row open; every other check passes, DRC included.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-29, f1b1b88) comes from an empty build: detailed routing with no violations, then the ECO stage, which met in its fifth round at +0.229 ns setup at the slow corner with one SRAM input pin over its slew limit and one driver over its load limit, then the patch stage, which cleared them (patch-29: setup +0.229 ns at slow, hold +0.083 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-30 on patch-29, timing (setup +0.229 ns at slow, hold +0.081 ns at fast), clock slew, electrical rules, DRC (every rule item of the main, density and extra decks), LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings and constraints pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers); routing's top_layer item stays open on its tool: row (runs/run-30.rst). The goals check fails because the floorplan script derived the core side again from the repaired RTL's larger cell area and took it one row up, to 2,135.70 um, where the specification fixes the outline at RTL freeze. 20faeda holds the core at the freeze side of 2,131.92 um (2,841.92 um die, 52.1% starting utilization), so `make signoff` at the current commit lays out a new die; that layout (run-31) routed with no overflow and no violations, -1.438 ns setup at slow before the ECO rounds (runs/run-31.rst), but has not been through the ECO and patch stages or sign-off, and the figures below are of patch-29 until it has. The miss stands in signoff/pending. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 

@@ -46,5 +46,13 @@ Detailed routing (15:23 to 16:10, 14 threads) reached no violations in its first
     run-31    0: setup_slow -1.438 hold_slow -0.119 setup_fast 1.316 hold_fast -0.037 setup_tns -223.66
                  recovery -0.234 removal 0.245 slew 2 cap 42 fanout 3
 
-The ECO rounds and the patch stage (``make patch-gds``) started at 16:13 and had not ended when this was
-written, so this layout has no ECO, patch or sign-off figure yet.
+The ECO rounds (``make patch-gds``) started at 16:13. The rounds that had ended when this was written::
+
+    1: setup_slow -0.764 hold_slow 0.071 setup_fast 1.255 hold_fast 0.031 setup_tns -33.53 ... slew 4 cap 9 fanout 0
+    2: setup_slow -0.305 hold_slow 0.090 setup_fast 1.256 hold_fast 0.074 setup_tns -2.32 ... slew 0 cap 0 fanout 0
+    3: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.082 setup_tns 0.00 ... slew 0 cap 0 fanout 0
+    4: setup_slow -0.187 hold_slow 0.091 setup_fast 1.257 hold_fast 0.082 setup_tns -0.19 ... slew 0 cap 0 fanout 0
+
+Recovery reads "none" from round 1 on: no recovery check has less than 1 ns of slack. No round has met the
+0.15 ns setup margin yet, and round 4 lost what round 3 gained, as rounds 4 and 5 of eco-27 did. Round 5 was
+still running at 17:46, so this layout has no kept round, patch or sign-off figure yet.

@@ -92,3 +92,4 @@ ci-30,2026-12-26,49cf61a,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME 
 signoff-30,2026-12-26,49cf61a,signoff,0.229,0.0,0.081,,0,4560830,1946660,,make signoff JOBS=8 --record on patch-29 (flow as f1b1b88): SIGNOFF FAIL on goals die_area_um2 8098010 against 8076510 (core one row over the freeze side); drc 3 of 3 (13162 s) and 26 other checks pass; routing top_layer open (tool row); own checks pass
 grt-31,2026-12-26,20faeda,global_route,-0.36,-6.31,-0.03,0,,4545083,,,make final from an empty build on the freeze outline (core 2131.92 um; starting utilization 52.1%): no overflow (Metal2 35.1% Metal3 34.4%); route-29's grt read -0.59 ns tns -12.98
 route-31,2026-12-26,20faeda,detail_route,-1.438,-223.66,-0.037,0,0,4545083,,,make final on the freeze outline (1 h 46 min): first pass 0 violations at iteration 4 (29 min) none after repair 794594 vias; ECO round-0 extraction recovery -0.234 slew 2 cap 42 fanout 3
+eco-31a,2026-12-26,20faeda,eco,0.052,0.0,0.082,,0,4545083,,,ECO rounds on route-31 not ended: 1 -0.764 2 -0.305 3 +0.052 4 -0.187 ns setup at slow; slew load fanout 0 from round 2; round 5 running at 17:46

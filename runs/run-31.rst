@@ -46,13 +46,35 @@ Detailed routing (15:23 to 16:10, 14 threads) reached no violations in its first
     run-31    0: setup_slow -1.438 hold_slow -0.119 setup_fast 1.316 hold_fast -0.037 setup_tns -223.66
                  recovery -0.234 removal 0.245 slew 2 cap 42 fanout 3
 
-The ECO rounds (``make patch-gds``) started at 16:13. The rounds that had ended when this was written::
+The ECO rounds (``make patch-gds``) started at 16:13. Round 5 was stopped at 17:46, in its detailed routing,
+when the session that ran it ended. The build folder survived, so the stage was taken on at 19:03 from the
+databases and parasitics of rounds 1 to 4, with the commands of the eco.done recipe of flow/eco.mk at this
+commit (rounds 5 and 6, the keep rule, the naming session and the last measurement), each at the stage's
+12 threads, at which a round repeats exactly; ``make signoff`` then took the chain on from the patch stage.
+The rounds' measurements (``build/eco/reports/.../eco/eco_figures.txt``)::
 
     1: setup_slow -0.764 hold_slow 0.071 setup_fast 1.255 hold_fast 0.031 setup_tns -33.53 ... slew 4 cap 9 fanout 0
     2: setup_slow -0.305 hold_slow 0.090 setup_fast 1.256 hold_fast 0.074 setup_tns -2.32 ... slew 0 cap 0 fanout 0
     3: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.082 setup_tns 0.00 ... slew 0 cap 0 fanout 0
     4: setup_slow -0.187 hold_slow 0.091 setup_fast 1.257 hold_fast 0.082 setup_tns -0.19 ... slew 0 cap 0 fanout 0
+    5: setup_slow -0.019 hold_slow 0.090 setup_fast 1.256 hold_fast 0.083 setup_tns -0.04 ... slew 0 cap 0 fanout 0
+    6: setup_slow -0.031 hold_slow 0.091 setup_fast 1.257 hold_fast 0.082 setup_tns -0.06 ... slew 0 cap 0 fanout 0
+    final: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.082 setup_tns 0.00 hold_tns 0.00
+           recovery 0.921 removal 0.206 slew 0 cap 0 fanout 0
 
-Recovery reads "none" from round 1 on: no recovery check has less than 1 ns of slack. No round has met the
-0.15 ns setup margin yet, and round 4 lost what round 3 gained, as rounds 4 and 5 of eco-27 did. Round 5 was
-still running at 17:46, so this layout has no kept round, patch or sign-off figure yet.
+Recovery reads "none" in the rounds, where no recovery check has less than 1 ns of slack, and 0.921 ns in the
+last measurement, which reports every group. No round met the 0.15 ns setup margin at slow. Round 4, the first
+to repair to the larger margin, lost what round 3 had gained, as rounds 4 and 5 of eco-27 did, and rounds 5 and 6
+came back to within 0.03 ns of zero. The keep rule therefore took round 3, the best of the rounds that met every
+other item, at +0.052 ns. Its worst path at slow runs in the engine from lane_select_q[1] through the fold
+adder to fold_x_q[16]; the launching register's clock arrives 0.553 ns after the capturing one's (0.443 ns once
+the common path's pessimism is removed), which costs the path more than its slack.
+
+Each round routed with no violations and no antenna violations (rounds 5 and 6: 7 and 8 minutes of routing).
+The patch stage (19:39) found no SRAM input pin over its slew limit and no driver over its load limit, so one
+pass left the kept round as it was::
+
+    patch_1: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.082 ... slew 0 cap 0 fanout 0
+
+The final report, seal ring, stream-out and fill of patch-31 ended at 19:47, and the sign-off run (signoff-31)
+started on it.

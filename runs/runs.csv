@@ -93,3 +93,5 @@ signoff-30,2026-12-26,49cf61a,signoff,0.229,0.0,0.081,,0,4560830,1946660,,make s
 grt-31,2026-12-26,20faeda,global_route,-0.36,-6.31,-0.03,0,,4545083,,,make final from an empty build on the freeze outline (core 2131.92 um; starting utilization 52.1%): no overflow (Metal2 35.1% Metal3 34.4%); route-29's grt read -0.59 ns tns -12.98
 route-31,2026-12-26,20faeda,detail_route,-1.438,-223.66,-0.037,0,0,4545083,,,make final on the freeze outline (1 h 46 min): first pass 0 violations at iteration 4 (29 min) none after repair 794594 vias; ECO round-0 extraction recovery -0.234 slew 2 cap 42 fanout 3
 eco-31a,2026-12-26,20faeda,eco,0.052,0.0,0.082,,0,4545083,,,ECO rounds on route-31 not ended: 1 -0.764 2 -0.305 3 +0.052 4 -0.187 ns setup at slow; slew load fanout 0 from round 2; round 5 running at 17:46
+eco-31,2026-12-26,20faeda,eco,0.052,0.0,0.082,,0,4545083,,,rounds 1 -0.764 2 -0.305 3 +0.052 4 -0.187 5 -0.019 6 -0.031 ns setup at slow; none met the 0.15 ns margin so round 3 kept (slew load fanout 0); rounds 5 and 6 and the keep step taken on from round 4's database by the recipe's commands after the stop; no routing or antenna violations
+patch-31,2026-12-26,20faeda,patch,0.052,0.0,0.082,,0,4545083,,,one pass: no SRAM input pin over its slew limit and no driver over its load limit so the kept round passes unchanged; final report seal stream-out and fill 6 min

@@ -2,7 +2,8 @@
 #
 # This is the last stage of the chain: 'make signoff', the views, the pictures and the netlist simulations read
 # its layout (LAYOUT_RESULTS). flow/patch.tcl buffers the SRAM input pins and the drivers that the ECO's last
-# measurement left over their slew or load limits. With none, the ECO's database passes through unchanged.
+# measurement left over their slew or load limits, and splits clock leaves whose far registers see a slow edge.
+# With none, the ECO's database passes through unchanged.
 PATCH_VARIANT = patch
 PATCH_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/twrx_chip/$(PATCH_VARIANT)
 PATCH_REPORTS = $(ECO_BUILD)/reports/ihp-sg13g2/twrx_chip/$(PATCH_VARIANT)
@@ -16,7 +17,8 @@ $(FLOW_STAMPS)/patch.sha: $(FLOW_STAMPS)/eco.sha flow/patch.mk flow/patch.tcl fl
 $(FLOW_STAMPS)/patch_gds.sha: $(FLOW_STAMPS)/patch.sha $(GDS_INPUTS) flow-always
 	$(content_stamp)
 
-# Passes follow until the measurement has no slew or load miss, three at most. Each is measured by the ECO's
+# Passes follow until the measurement has no slew or load miss, three at most. A pass reads the clock pins' slews
+# on the parasitics of the measurement before it (PATCH_PARASITICS). Each is measured by the ECO's
 # own measurement session (flow/eco.tcl with no output), whose reports the next pass reads.
 PATCH_PASSES = 3
 PATCH_OBJECTS = $(abspath $(ECO_BUILD))/objects/ihp-sg13g2/twrx_chip/$(PATCH_VARIANT)
@@ -26,12 +28,13 @@ PATCH_MET = awk 'END { for (i = 2; i < NF; i += 2) value[$$i] = $$(i + 1); \
 $(FLOW_STAMPS)/patch.done: $(FLOW_STAMPS)/patch.sha $(FLOW_STAMPS)/eco.done
 	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_OBJECTS)
 	mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
-	input=$(abspath $(ECO_RESULTS))/6_1_fill.odb; reports=$(ECO_OBJECTS); \
+	input=$(abspath $(ECO_RESULTS))/6_1_fill.odb; reports=$(ECO_OBJECTS); parasitics=$(ECO_OBJECTS)/eco_final; \
 	for pass in $$(seq 1 $(PATCH_PASSES)); do \
 	  $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=6_0_patch_$$pass PATCH_PASS=$$pass \
-	    PATCH_INPUT=$$input PATCH_REPORTS_FROM=$$reports \
+	    PATCH_INPUT=$$input PATCH_REPORTS_FROM=$$reports PATCH_PARASITICS=$$parasitics \
 	    PATCH_OUTPUT=$(abspath $(PATCH_RESULTS))/patch_$$pass.odb || exit 1; \
 	  input=$(abspath $(PATCH_RESULTS))/patch_$$pass.odb; reports=$(PATCH_OBJECTS); \
+	  parasitics=$(PATCH_OBJECTS)/eco_patch_$$pass; \
 	  $(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_patch_$${pass}_measure \
 	    ECO_STAGE=patch_$$pass ECO_INPUT=$$input ECO_OUTPUT= || exit 1; \
 	  if $(PATCH_MET); then break; fi; \

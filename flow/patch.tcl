@@ -8,6 +8,21 @@
 # ends at a cell input (limit 2.5 ns) and the SRAM pin sees a short stub. Each driver over its load limit gets
 # a buf_8 beside it that drives its net, so that the driver sees a short stub. Only the nets that a pass
 # splits are routed again, and nothing else changes.
+#
+# A pass also splits a clock leaf whose far register sees a slow edge. The ECO rounds move a leaf buffer that
+# lies far from its registers to their centre, and on eco-31 two ring-clock leaves each kept one register about
+# 250 um from three others beside their buffer: u_core/u_ring/request_data[16] and [13] read 0.264 and 0.221 ns
+# at the slow corner and 0.211 and 0.170 ns at the typical one, against sign-off's clock slew limit of 0.15 ns
+# there (signoff-31). Such a register gets a clone of its leaf buffer beside it, on the same input net, so that
+# it keeps the tree's depth and sees a short stub.
+
+# Libraries, constraints and the parasitics of the last measurement, for the clock pins' slews at slow
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
 read_db $::env(PATCH_INPUT)
 set block [ord::get_db_block]
 set pass $::env(PATCH_PASS)
@@ -70,10 +85,93 @@ set drivers {}
 foreach iterm [violating_pins $::env(PATCH_REPORTS_FROM)/eco_max_capacitance.rpt] {
   if {![[[$iterm getInst] getMaster] isPad] && [$iterm isOutputSignal]} { lappend drivers $iterm }
 }
-puts "Patch $pass: [llength $loads] SRAM input pins over their slew limit, [llength $drivers] drivers over their\
-  load limit"
 
-if {[llength $loads] + [llength $drivers] > 0} {
+# Far registers on clock leaves
+# A leaf is a clock net driven by a buffer whose loads are register clock pins, antenna diodes and the tree
+# builder's dummy loads. A register on it whose clock pin sees more than 0.15 ns at the slow corner and lies more
+# than 100 um from the buffer is far; the other registers on clock leaves read 0.04 ns or less at such spans
+# (eco-31, signoff-31's extraction).
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(PATCH_PARASITICS)_slow.spef
+
+proc far_clock_sinks {threshold reach} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && $master ne "sg13g2_antennanp" \
+        && ![string match clkload* [[$iterm getInst] getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_*lgcp* $master]} { set leaf 0 }
+        lappend sinks $iterm
+      }
+    }
+    if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found bx by
+    set far {}
+    foreach sink $sinks {
+      set pin [sta::find_pin [string map {\\ ""} "[[$sink getInst] getName]/CLK"]]
+      if {$pin eq "NULL"} { error "patch: no timer pin for [[$sink getInst] getName]/CLK" }
+      set slew [get_property $pin slew_max]
+      lassign [$sink getAvgXY] found x y
+      set span [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$slew > $threshold && $span > $reach} {
+        lappend far $sink
+        puts [format "Patch %s: far clock sink %s/CLK, %.3f ns at slow, %.0f um from %s" $::pass \
+          [[$sink getInst] getName] $slew [expr {$span / 1000.0}] [[$driver getInst] getName]]
+      }
+    }
+    if {[llength $far]} { lappend leaves [list $driver $far] }
+  }
+  return $leaves
+}
+
+# A clone of the leaf buffer beside the far registers, on the buffer's input net, with the antenna diodes
+# within 20 um of them
+proc split_clock_leaf {driver far} {
+  set buffer [$driver getInst]
+  set net [$driver getNet]
+  set input [lindex [lmap iterm [$buffer getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+  set name patch_$::pass\_clock_[llength $::buffers]
+  set clone [odb::dbInst_create $::block [$buffer getMaster] ${name}_buffer]
+  set leaf [odb::dbNet_create $::block ${name}_net]
+  $leaf setSigType CLOCK
+  twrx_place_at_centre $clone $far
+  set moved $far
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$iterm getAvgXY] found dx dy
+    foreach sink $far {
+      lassign [$sink getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) <= 20000} { lappend moved $iterm; break }
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$clone findITerm [[$driver getMTerm] getName]] connect $leaf
+  foreach changed [list $net [$input getNet]] {
+    if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+  }
+  lappend ::buffers $clone
+  puts "Patch $::pass: [llength $far] far clock sinks of [$net getName] on ${name}_buffer\
+    ([[$buffer getMaster] getName]), [expr {[llength $moved] - [llength $far]}] diodes with them"
+}
+
+set leaves [far_clock_sinks 0.15 100000]
+puts "Patch $pass: [llength $loads] SRAM input pins over their slew limit, [llength $drivers] drivers over their\
+  load limit, [llength $leaves] clock leaves with far registers"
+
+if {[llength $loads] + [llength $drivers] + [llength $leaves] > 0} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
@@ -85,6 +183,9 @@ if {[llength $loads] + [llength $drivers] > 0} {
   }
   foreach iterm $drivers {
     split_net $iterm sg13g2_buf_8 0
+  }
+  foreach leaf $leaves {
+    split_clock_leaf {*}$leaf
   }
   global_connect
 

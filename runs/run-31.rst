@@ -78,3 +78,36 @@ pass left the kept round as it was::
 
 The final report, seal ring, stream-out and fill of patch-31 ended at 19:47, and the sign-off run (signoff-31)
 started on it.
+
+signoff-31
+----------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` on patch-31 (402e75e, with the die-outline row gone from
+signoff/pending) started at 19:47. Its checks up to the timing group, from its log::
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 6/6, antenna 1/1, bench 17/17, equiv 6/6, rtl 6/6,
+          crossings 16/16, coverage 3/3, grid 11/11, parasitics 3/3, placement 3/3, electrical 28/28,
+          slack 60/60, corners 15/15, macros 11/11, constrained 26/26, exceptions 3/3, sdc 31/31
+    FAIL  clocks       24 of 27 items passed, 727 s
+          fail slew/func/typ_1p20V_25C: 210.57 ps (at most 150), u_core/u_ring/request_data[16]$_DFFE_PN0P_/CLK;
+          2 of 14547 pins over (the same in shift and bist)
+
+Sign-off's worst slacks equal the ECO stage's last measurement: setup +0.052 ns at slow (func and bist), hold
++0.080 ns at fast, +0.146 ns typical. The two pins over the clock slew limit are ring-clock registers about
+250 um from the leaf buffers that clock them, each on a leaf with three other registers beside the buffer
+(timing of the sign-off layout with its typical parasitics, by a probe outside the tree):
+
+    u_core/u_ring/request_data[16]  0.211 ns typical, 0.264 ns slow, 276 um from clkbuf_5_20__f_u_core/ring_clock
+    u_core/u_ring/request_data[13]  0.170 ns typical, 0.221 ns slow, 249 um from clkbuf_5_21__f_u_core/ring_clock
+
+The ECO rounds' far-leaf rule had moved both buffers in round 1 (by 280 and 350 um) to the centre of their
+four registers, which lies beside the three; no rule of the rounds looks at one register far out on a leaf.
+The next register clock pin over 0.1 ns typical reads 0.102 ns, on a gated lane clock 67 um from its gate.
+The run was stopped at 20:15, since the layout had to change; drc, lvs, ir, power, gatesim and the rest had not
+ended, so signoff-31 has no verdict.
+
+82ec84a adds a rule to the patch stage: a register on a clock leaf (a net driven by a buffer whose loads are
+register clock pins, diodes and dummy loads) whose clock pin reads more than 0.15 ns at the slow corner on the
+last measurement's parasitics and lies more than 100 um from the buffer gets a clone of the leaf buffer beside
+it, on the buffer's input net, with the antenna diodes within 20 um of it. The tree keeps its depth. Since the
+ECO stage's inputs did not change, ``make signoff`` redid only the patch stage and what follows it (patch-32).

@@ -13,8 +13,10 @@
 # lies far from its registers to their centre, and on eco-31 two ring-clock leaves each kept one register about
 # 250 um from three others beside their buffer: u_core/u_ring/request_data[16] and [13] read 0.264 and 0.221 ns
 # at the slow corner and 0.211 and 0.170 ns at the typical one, against sign-off's clock slew limit of 0.15 ns
-# there (signoff-31). Such a register gets a clone of its leaf buffer beside it, on the same input net, so that
-# it keeps the tree's depth and sees a short stub.
+# there (signoff-31). Such a register gets a buffer of its own beside it, driven by its leaf, so that it sees a
+# short stub. It is then clocked one buffer later than the registers beside the leaf buffer; the measurement
+# after the pass times it. A clone of the leaf buffer on the leaf buffer's input net would keep the tree's depth,
+# but those nets already drive eight loads, Liberty's fanout limit (patch-32: two nets over it).
 
 # Libraries, constraints and the parasitics of the last measurement, for the clock pins' slews at slow
 define_corners {*}$::env(CORNERS)
@@ -133,17 +135,14 @@ proc far_clock_sinks {threshold reach} {
   return $leaves
 }
 
-# A clone of the leaf buffer beside the far registers, on the buffer's input net, with the antenna diodes
-# within 20 um of them
+# A buffer beside the far registers, driven by their leaf, with the antenna diodes within 20 um of them
 proc split_clock_leaf {driver far} {
-  set buffer [$driver getInst]
   set net [$driver getNet]
-  set input [lindex [lmap iterm [$buffer getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
   set name patch_$::pass\_clock_[llength $::buffers]
-  set clone [odb::dbInst_create $::block [$buffer getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
   set leaf [odb::dbNet_create $::block ${name}_net]
   $leaf setSigType CLOCK
-  twrx_place_at_centre $clone $far
+  twrx_place_at_centre $buffer $far
   set moved $far
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
@@ -157,14 +156,12 @@ proc split_clock_leaf {driver far} {
     $iterm disconnect
     $iterm connect $leaf
   }
-  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$clone findITerm [[$driver getMTerm] getName]] connect $leaf
-  foreach changed [list $net [$input getNet]] {
-    if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
-  }
-  lappend ::buffers $clone
-  puts "Patch $::pass: [llength $far] far clock sinks of [$net getName] on ${name}_buffer\
-    ([[$buffer getMaster] getName]), [expr {[llength $moved] - [llength $far]}] diodes with them"
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend ::buffers $buffer
+  puts "Patch $::pass: [llength $far] far clock sinks of [$net getName] on ${name}_buffer (sg13g2_buf_4),\
+    [expr {[llength $moved] - [llength $far]}] diodes with them"
 }
 
 set leaves [far_clock_sinks 0.15 100000]

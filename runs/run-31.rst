@@ -111,3 +111,15 @@ register clock pins, diodes and dummy loads) whose clock pin reads more than 0.1
 last measurement's parasitics and lies more than 100 um from the buffer gets a clone of the leaf buffer beside
 it, on the buffer's input net, with the antenna diodes within 20 um of it. The tree keeps its depth. Since the
 ECO stage's inputs did not change, ``make signoff`` redid only the patch stage and what follows it (patch-32).
+
+patch-32 (82ec84a) found the two registers and no others, cloned their leaf buffers and routed with no
+violations and no antenna violations, but its measurement read two nets over the fanout limit::
+
+    patch_1: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.075 ... removal 0.174 slew 0 cap 0 fanout 2
+
+The leaf buffers' input nets already drove eight leaf buffers, Liberty's fanout limit, and each clone made a
+ninth. The run was stopped before its GDS. 382ab42 gives the far register a buf_4 of its own driven by its
+leaf instead; the leaf keeps its load count, and the register is clocked one buffer later than the three
+beside the leaf buffer. Both registers sit on ring-clock paths with at least 0.247 ns of hold slack (their own
+enable loops) and 3.0 ns of setup slack in signoff-31, and the ring clock's 100 ns period leaves the port rule of
+the clocks check (2% of the period) 2 ns.

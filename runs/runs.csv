@@ -95,3 +95,7 @@ route-31,2026-12-26,20faeda,detail_route,-1.438,-223.66,-0.037,0,0,4545083,,,mak
 eco-31a,2026-12-26,20faeda,eco,0.052,0.0,0.082,,0,4545083,,,ECO rounds on route-31 not ended: 1 -0.764 2 -0.305 3 +0.052 4 -0.187 ns setup at slow; slew load fanout 0 from round 2; round 5 running at 17:46
 eco-31,2026-12-26,20faeda,eco,0.052,0.0,0.082,,0,4545083,,,rounds 1 -0.764 2 -0.305 3 +0.052 4 -0.187 5 -0.019 6 -0.031 ns setup at slow; none met the 0.15 ns margin so round 3 kept (slew load fanout 0); rounds 5 and 6 and the keep step taken on from round 4's database by the recipe's commands after the stop; no routing or antenna violations
 patch-31,2026-12-26,20faeda,patch,0.052,0.0,0.082,,0,4545083,,,one pass: no SRAM input pin over its slew limit and no driver over its load limit so the kept round passes unchanged; final report seal stream-out and fill 6 min
+signoff-31,2026-12-26,402e75e,signoff,0.052,0.0,0.080,,,4545083,,,make signoff JOBS=8 --record on patch-31 stopped at 20:15 after clocks failed: 2 of 14547 register clock pins over 150 ps typical (request_data[16] 210.57 ps and [13] 170 ps on ring-clock leaves 250 um away); slack 60/60 electrical 28/28 and 18 other checks passed; no verdict
+patch-32,2026-12-26,82ec84a,patch,0.052,0.0,0.075,,0,4545083,,,clone of each far register's leaf buffer on its input net: routed clean but 2 clock nets over the fanout limit of 8; stopped before GDS
+patch-33,2026-12-26,382ab42,patch,0.052,0.0,0.082,,0,4545083,,,one pass: buf_4 beside each of the two far ring-clock registers driven by its leaf (one antenna diode added); no routing or antenna violations; slew load fanout 0
+ci-33,2026-12-26,f1b3fdf,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside the sign-off run: passed in 1173 s

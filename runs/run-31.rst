@@ -123,3 +123,30 @@ leaf instead; the leaf keeps its load count, and the register is clocked one buf
 beside the leaf buffer. Both registers sit on ring-clock paths with at least 0.247 ns of hold slack (their own
 enable loops) and 3.0 ns of setup slack in signoff-31, and the ring clock's 100 ns period leaves the port rule of
 the clocks check (2% of the period) 2 ns.
+
+patch-33 and signoff-33
+-----------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` at 382ab42 redid the patch stage from the ECO stage's result
+(20:36). Pass 1 found the same two registers, put a buf_4 beside each, driven by its leaf, routed with no
+violations, added one antenna diode at the new buffer of request_data[13]'s leaf (the lengthened leaf wire
+broke the rule at its input) and routed again with none::
+
+    patch_1: setup_slow 0.052 hold_slow 0.090 setup_fast 1.256 hold_fast 0.082 setup_tns 0.00 hold_tns 0.00
+             recovery 0.921 removal 0.206 slew 0 cap 0 fanout 0 slew_sram 0 cap_cells 0
+
+The final report, seal ring, stream-out and fill followed, and the sign-off run started at 20:52. Its checks
+in the order they ended, from its log::
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 6/6, antenna 1/1, bench 17/17, equiv 6/6, placement 3/3,
+          crossings 16/16, coverage 3/3, grid 11/11, rtl 6/6, parasitics 3/3, electrical 28/28, slack 60/60,
+          corners 15/15, macros 11/11, exceptions 3/3, clocks 27/27, constrained 26/26, sdc 31/31
+    OPEN  routing      5 of 6 items passed, 2523 s
+          fail top_layer: 28 nets above Metal5: adc_clk on TopMetal2 at 105.000 1421.000 um, ... (the bond pads)
+    PASS  ir 2/2, lvs 26/26, power 5/5, mutants 2/2, gatesim 24/24
+
+Timing by sign-off (sta.tsv of each mode and corner): setup +0.052 ns at slow in func and bist, on
+u_core/u_engine/fold_x_q[16] from lane_select_q[1], as the ECO's measurement read; hold +0.080 ns at fast in
+every mode, +0.146 ns typical; recovery +2.643 ns and removal +0.446 ns at the least. Drop: VDD 7.30 mV (0.61%)
+and VSS 5.43 mV at the virus power. Power: the instance table sums to 143.87 mW, 0.80 mW of it in the SRAMs
+(patch-29: 142.45 mW).

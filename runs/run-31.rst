@@ -150,3 +150,52 @@ u_core/u_engine/fold_x_q[16] from lane_select_q[1], as the ECO's measurement rea
 every mode, +0.146 ns typical; recovery +2.643 ns and removal +0.446 ns at the least. Drop: VDD 7.30 mV (0.61%)
 and VSS 5.43 mV at the virus power. Power: the instance table sums to 143.87 mW, 0.80 mW of it in the SRAMs
 (patch-29: 142.45 mW).
+
+The run ended at 00:42 (3 h 50 min), DRC the long pole at 13,698 s::
+
+    PASS  drc          3 of 3 items passed, 13698 s
+          note: not counted: 892 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ...)
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN twrx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels,
+          faults, record
+
+Figures of the run (runs/signoff.csv): die 8,076,510 um2 (the outline's), core 4,544,570 um2, cells
+1,943,760 um2, wire 7,211,630 um, power 143.87 mW, setup +0.052078 ns, hold +0.080232 ns.
+
+The own checks (``make own-checks``, 00:43 to 01:04) all pass, and each bad case fails as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - patch-33 (signoff-33)
+     - patch-29 (signoff-29)
+   * - core skew, slow / typical / fast
+     - 0.531 / 0.324 / 0.248 ns, insertion at most 2.783 ns
+     - 0.487 / 0.306 / 0.222 ns
+   * - SRAM clocks ahead of their read-data registers, least
+     - 0.711 / 0.437 / 0.286 ns (u_core/u_lane2/u_code_sram)
+     - 0.693 / 0.432 / 0.291 ns
+   * - current density at 1.25 times, worst of 70% of the limit
+     - 30.3% (Metal1, VDD), VSS 28.4%
+     - 36.5%
+   * - derated timing, each of 6,858 clock cells by its own drop (at most 15.92 mV)
+     - setup +0.040 ns slow, hold +0.079 ns fast
+     - +0.218 / +0.080 ns
+   * - four-state reset, func and bist
+     - XPROP PASS
+     - pass
+   * - scan shift on the final netlist
+     - 4 chains of 3,636 to 3,637 flops, 14,547 in all
+     - the same
+   * - pad list
+     - 60 pads; every pad line equals release 1.0's
+     - one row larger die
+   * - signals on Metal1 to Metal5
+     - none above Metal5 on 101,229 nets
+     - 101,840 nets
+
+The layout picture, the congestion map (grt-31) and the IR map of signoff-33 are in runs/pictures. The slack
+at slow is thin: +0.052 ns by sign-off and +0.040 ns derated, against patch-29's +0.229 and +0.218 ns; the ECO
+rounds on this outline did not reach their 0.15 ns margin.

@@ -99,3 +99,4 @@ signoff-31,2026-12-26,402e75e,signoff,0.052,0.0,0.080,,,4545083,,,make signoff J
 patch-32,2026-12-26,82ec84a,patch,0.052,0.0,0.075,,0,4545083,,,clone of each far register's leaf buffer on its input net: routed clean but 2 clock nets over the fanout limit of 8; stopped before GDS
 patch-33,2026-12-26,382ab42,patch,0.052,0.0,0.082,,0,4545083,,,one pass: buf_4 beside each of the two far ring-clock registers driven by its leaf (one antenna diode added); no routing or antenna violations; slew load fanout 0
 ci-33,2026-12-26,f1b3fdf,ci,,,,,,,,,.ci/run on a fresh clone with an empty HOME under nice beside the sign-off run: passed in 1173 s
+signoff-33,2026-12-26,382ab42,signoff,0.052,0.0,0.080,,0,4544570,1943760,,make signoff JOBS=8 --record (patch stage redone then the whole run): SIGNOFF OPEN on routing top_layer alone (tool row); 28 checks pass incl. drc 3 of 3 (13698 s) clocks 27/27 goals 3/3 (die 8076510 um2); own checks pass (skew 0.531/0.324/0.248 SRAM margin 0.711/0.437/0.286 current density 30.3% derated +0.040/+0.079 xprop scan pad list signal layers)

@@ -6,7 +6,7 @@ Kalgoorlie-TWRX is the whole die of a two-way satellite time-transfer receive de
 
 The picture is patch-33, the routed die of the repaired RTL on the outline fixed at RTL freeze after the ECO and patch stages (382ab42, runs/run-31.rst), 2,841.92 um square with a core of 2,131.92 um: the code and history SRAMs in three rows with the lanes' logic on the west and the loop engine on the east, the clock trunk's channel between the SRAMs of each row, the result SRAM on the north-west edge, the 400 x 400 um keep-out in the north-east corner, and the pad ring. runs/pictures also holds the global-routing congestion map of grt-31 and the IR map of patch-33 from signoff-33 at 1.25 times the virus power.
 
-**Status: not signed off. The whole sign-off run of the current layout, patch-33 (signoff-33), had not ended when this was written: every check that had ended passes but routing, whose top_layer item stays open on its tool: row; DRC, the goals and the own checks were still running.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-31) comes from an empty build on the outline fixed at RTL freeze, which the floorplan script holds since 20faeda (core 2,131.92 um, die 2,841.92 um square, 52.1% starting utilization): global routing with no overflow, detailed routing with no violations, then the ECO stage, none of whose six rounds met its 0.15 ns setup margin at the slow corner, so it kept round 3 at +0.052 ns, then the patch stage, which gave two ring-clock registers far out on their leaves a buffer of their own (382ab42; patch-33: setup +0.052 ns at slow, hold +0.082 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-33 on patch-33, timing (setup +0.052 ns at slow, hold +0.080 ns at fast), clock slew, electrical rules, LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings, constraints pass; routing's top_layer item stays open on its tool: row (runs/run-31.rst). The setup slack at slow, +0.052 ns, is thinner than the +0.229 ns of patch-29, the layout one row larger each way, whose fifth ECO round met the margin. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
+**Status: not signed off. The whole sign-off run of the current layout, patch-33 (signoff-33), ends SIGNOFF OPEN: 28 checks pass, DRC and the goals (the die area among them) included, and routing stays open on its top_layer item alone, a tool: row.** The RTL carries the five repairs of a2e36f2 (runs/run-26.rst): a result read that meets a record write is answered within the four-edge ring gap, a result read with nothing waiting is judged with the read itself, a reset released while `pps` is high makes no mark, a second BIST from the pin shows DONE and FAIL at 0 until its run ends, and `START_ON_MARK` is taken for each context when its enable bit is set. The bench's power-virus window holds the toggling input alone (22.4 us). The loop engine's carrier and code steps subtract through carry-select adders (356a577). The layout of that RTL (run-31) comes from an empty build on the outline fixed at RTL freeze, which the floorplan script holds since 20faeda (core 2,131.92 um, die 2,841.92 um square, 52.1% starting utilization): global routing with no overflow, detailed routing with no violations, then the ECO stage, none of whose six rounds met its 0.15 ns setup margin at the slow corner, so it kept round 3 at +0.052 ns, then the patch stage, which gave two ring-clock registers far out on their leaves a buffer of their own (382ab42; patch-33: setup +0.052 ns at slow, hold +0.082 ns at fast by the stage's extraction, no pin over its slew, load or fanout limit). In signoff-33 on patch-33, timing (setup +0.052 ns at slow, hold +0.080 ns at fast), clock slew, electrical rules, DRC (every rule item of the main, density and extra decks), LVS, drop, power, netlist simulation, mutants, bench, coverage, equivalence, crossings, constraints and the goals (die area 8,076,510 um2, the outline's) pass, and so do the own checks (skew, SRAM clock margins, current density, derated timing, four-state reset, scan shift, pad list, signal layers, each with its bad case failing); routing's top_layer item stays open on its tool: row (runs/run-31.rst). The setup slack at slow, +0.052 ns, is thinner than the +0.229 ns of patch-29, the layout one row larger each way, whose fifth ECO round met the margin. Rows of the table below that name signoff-25, eco-24 or earlier runs are of release 1.0, which has the RTL before the repairs.
 
 ## Release 1.0
 
@@ -35,21 +35,21 @@ Figures come from the runs named, at the commit given; runs/ keeps their records
 | global routing | no overflow | none (Metal2 35.1%, Metal3 34.4% used) | grt-31 (20faeda) |
 | detailed routing, DRC of the router | clean | route-31: no violations, 794,594 vias (47 minutes at 14 threads); each of the ECO stage's six rounds and the patch pass routed with none, and sign-off's antenna check passes | route-31, eco-31, patch-33, signoff-33 |
 | LVS | clean | passes, 26 of 26 items | signoff-33 lvs |
-| DRC of the kit's decks | clean | passes, 3 of 3 items: every rule item of the main, density and extra decks; the 892 Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-30 drc on patch-29 (3 h 39 min) |
-| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,840 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row (tried again in signoff-29) | `make signal-layers` on patch-29 |
-| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.487 ns at slow, 0.306 ns typical, 0.222 ns fast, insertion at most 2.702 ns (release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-29 |
-| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.693 ns at the least at slow, 0.432 ns typical and 0.291 ns fast | `make clock-report` on signoff-29 |
+| DRC of the kit's decks | clean | passes, 3 of 3 items: every rule item of the main, density and extra decks; the 892 Pad.fR markers come from the kit's I/O cell and bond pad and are not counted | signoff-33 drc on patch-33 (3 h 48 min) |
+| signals on Metal1 to Metal5 | no signal above Metal5 | met: no signal or clock wire or via above Metal5 on 101,229 nets; sign-off's top_layer item counts the 28 signal ports at the bond pads on TopMetal2 and stays open as a tool: row (tried again in signoff-33) | `make signal-layers` on signoff-33 |
+| core skew and insertion | 0.6 ns and 3.5 ns from the pad | met: 0.531 ns at slow, 0.324 ns typical, 0.248 ns fast, insertion at most 2.783 ns (patch-29: 0.487 / 0.306 / 0.222 ns; release 1.0: 0.467 / 0.278 / 0.187 ns) | `make clock-report` on signoff-33 |
+| SRAM clocks before their read-data registers | every SRAM | met: all seven ahead by 0.711 ns at the least at slow, 0.437 ns typical and 0.286 ns fast | `make clock-report` on signoff-33 |
 | power | on the power-virus window | power check passes (5 of 5); its instance table sums to 143.9 mW on the 22.4 us window of the toggling input, 0.80 mW of it in the SRAMs (the kit's SRAM power tables); release 1.0 read 127.2 mW on the old 74.4 us window | signoff-33 power on patch-33 |
 | static IR drop | 24 mV per rail at 1.25 x power-virus power (1.6% at its power) | met: VDD 7.30 mV (0.61%) and VSS 5.43 mV at the virus power, so 9.13 and 6.79 mV at 1.25 times it (ir 2 of 2) | signoff-33 ir on patch-33 |
-| DC current density | under 70% of the limit at 1.25 x | met: at most 36.5% of 70% of the limit (Metal1, VSS; VDD 35.5%), every other layer under 22% | `make current-density` on signoff-29 |
-| derated timing | met with each clock cell derated by its own drop | met: setup +0.218 ns (func and bist, slow), hold +0.080 ns (fast), each of 6,904 clock cells derated by its own drop at 1.25 times, at most 15.98 mV | `make derated-timing` on signoff-29 |
-| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on patch-29 |
-| scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist | `make scan-sim` on patch-29 |
+| DC current density | under 70% of the limit at 1.25 x | met: at most 30.3% of 70% of the limit (Metal1, VDD; VSS 28.4%), every other layer under 27% (TopVia1 26.4%) | `make current-density` on signoff-33 |
+| derated timing | met with each clock cell derated by its own drop | met: setup +0.040 ns (func and bist, slow), hold +0.079 ns (fast), each of 6,858 clock cells derated by its own drop at 1.25 times, at most 15.92 mV | `make derated-timing` on signoff-33 |
+| four-state reset check | no control output unknown after reset | passes in func and bist on the final netlist | `make xprop` on patch-33 |
+| scan chains | four, lengths within one | 4 chains of 3,636 to 3,637 flops, 14,547 in all; shift passes on the final netlist | `make scan-sim` on patch-33 |
 | crossings | every crossing listed with its scheme | passes in func, shift and bist (16 of 16) | signoff-33 |
 | constraints | sdc, constrained and exceptions clean in every mode | pass | signoff-33 |
-| pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv | `make pad-list` on patch-29 |
+| pad list | every pad, held to the specification's pad table | 60 pads match (28 signal, 12 core supply, 20 I/O supply), doc/pad_list.csv, each pad's line the same as release 1.0's | `make pad-list` on patch-33 |
 | floorplan | 52% starting utilization, pads, keep-out, macros, chains | passes | floorplan check in CI |
-| die outline | set at RTL freeze: 2,841.92 um square, at most 8,076,510 um2 | missed: 8,098,010 um2 (2,845.70 um square) on patch-29, since the floorplan script followed the cell area; 20faeda holds the freeze side, its layout not yet through sign-off | signoff-30 goals (f1b1b88) |
+| die outline | set at RTL freeze: 2,841.92 um square, at most 8,076,510 um2 | met: 8,076,510 um2 (2,841.92 um square, core 2,131.92 um); goals passes, 3 of 3 items (patch-29 had missed it at 8,098,010 um2, one row larger each way, since the floorplan script then followed the cell area) | signoff-33 goals (382ab42) |
 | RTL freeze | declared, with the measured cell area | declared at 864a420: 1,278,602 um2 of cells and 993,795 um2 of SRAMs, so a core side of 2,131.92 um at 52% | run-14 synthesis |
 
 ## Tools

@@ -3,7 +3,7 @@ Integration notes
 
 Kalgoorlie-TWRX is a 2,841.92 um square die in IHP SG13G2 with a ring of 60 pads around a 120 MHz core. These notes are for the board and system engineers who put it behind a down-converter and dual ADC, for the test engineers, and for the host software that drives it over the register ring. Ports, registers and record fields are defined in the document *Interface*.
 
-The die is not signed off. These notes are those of release 1.0, which rests on signoff-25: a ``make signoff`` of 6960dfa in a fresh clone, which made the ECO stage, the GDS and the sign-off run again and ends in SIGNOFF OPEN with only the routing item open. The release run (``signoff run --release``, release-25) ends in SIGNOFF FAIL on that item alone. The figures below are those of eco-24, the routed die of the frozen RTL with the band-trunk clock tree (route-24) after six ECO rounds, sealed and filled, and each names the run that gave it. The RTL on the main line has since had five repairs at the ports (the document *Interface*, sections *Outcomes where requests meet*, *Time tags*, *Stations* and *Memory BIST*), and its layout is a new one, so these figures will be replaced by the sign-off of that layout. The misses are listed under *Open items*.
+The die is not signed off. These notes are those of release 1.0, which rests on signoff-25: a ``make signoff`` of 6960dfa in a fresh clone, which made the ECO stage, the GDS and the sign-off run again and ends in SIGNOFF OPEN with only the routing item open. The release run (``signoff run --release``, release-25) ends in SIGNOFF FAIL on that item alone. The figures below are those of eco-24, the routed die of the frozen RTL with the band-trunk clock tree (route-24) after six ECO rounds, sealed and filled, and each names the run that gave it. The RTL on the main line has since had five repairs at the ports (the document *Interface*, sections *Outcomes where requests meet*, *Time tags*, *Stations* and *Memory BIST*), and its layout is a new one, patch-33, whose whole sign-off run (signoff-33) also ends in SIGNOFF OPEN with only the routing item open; its figures are in the README, and these notes keep release 1.0's until the next release. The misses are listed under *Open items*.
 
 Pads and bonding
 ----------------
